@@ -176,11 +176,12 @@ cycle  step
 =====  ==========================================================
 0      last pixel of the run is in the beat register
 1      run closed: start, end, count, label known
-2      ``sum_x``, ``sum_y`` and peak log2 registered
-3      port A read issued
-4      read data registered
-5      combine (add, compare)
-6      port B write issued
+2      ``sum_x``, ``sum_y`` and peak log2 registered, port A read issued
+3      read data registered
+4      base chosen from the read data or a newer update in flight
+5      low half combined (count, peak, box, low bits of the sums)
+6      high half of the sums and the saturation flags
+7      port B write issued
 =====  ==========================================================
 
 Saturating sums are associative for non-negative values, so the order in which

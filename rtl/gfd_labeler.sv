@@ -62,23 +62,23 @@ module gfd_labeler
   localparam logic [3:0] DONE_DELAY = 4'd9;
 
   // run scan
-  logic                  run_read_enable;
-  logic [7:0]            run_read_address;
-  logic [31:0]           run_read_data;
-  logic                  run_write_enable;
-  logic [7:0]            run_write_address;
-  logic [31:0]           run_write_data;
-  logic                  pair_valid;
-  logic                  pair_parity;
-  logic [LABELS-1:0]     pair_select_a;
-  logic [LABELS-1:0]     pair_select_b;
-  logic                  stored_valid;
-  logic                  stored_parity;
-  logic [LABEL_BITS-1:0] stored_label;
-  logic                  stored_fresh;
-  logic [1:0][7:0]       allocated;
-  logic [1:0]            run_overflow;
-  logic [1:0]            label_overflow;
+  logic                   run_read_enable;
+  logic [7:0]             run_read_address;
+  logic [31:0]            run_read_data;
+  logic                   run_write_enable;
+  logic [7:0]             run_write_address;
+  logic [31:0]            run_write_data;
+  logic                   pair_valid;
+  logic                   pair_parity;
+  logic [1:0][LABELS-1:0] pair_select_a;
+  logic [1:0][LABELS-1:0] pair_select_b;
+  logic                   stored_valid;
+  logic                   stored_parity;
+  logic [LABEL_BITS-1:0]  stored_label;
+  logic                   stored_fresh;
+  logic [1:0][7:0]        allocated;
+  logic [1:0]             run_overflow;
+  logic [1:0]             label_overflow;
 
   gfd_run_scan u_run_scan (
     .clk               (clk),

@@ -1,31 +1,31 @@
 // Merge pipeline: stages 2 and 3 over the two equivalence tables.
 // Stage 2 looks up the roots of both labels of a pair in the pair's table, with the labels
-// decoded by stage 1, replaces a root that stage 3 is rewriting in the same cycle by the
-// winner, and orders the two roots. Stage 3 rewrites every entry equal to the higher root
-// (loser) with the lower one (winner), so each table stays fully resolved. Each table has its
-// own stage 3 registers, and the drain has a lookup port of its own.
+// decoded for that table by stage 1, and replaces a root that stage 3 is rewriting in the same
+// cycle by the winner. Stage 3 orders the two roots and rewrites every entry equal to the
+// higher one (loser) with the lower one (winner), so each table stays fully resolved. Each
+// table has its own stage 3 registers, and the drain has a lookup port of its own.
 module gfd_merge
   import gfd_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // frame control
-  input  logic                  frame_start,
-  input  logic                  frame_abort,
-  input  logic                  beat_parity,
+  input  logic                   frame_start,
+  input  logic                   frame_abort,
+  input  logic                   beat_parity,
 
   // stage 1
-  input  logic                  pair_valid,
-  input  logic                  pair_parity,
-  input  logic [LABELS-1:0]     pair_select_a,
-  input  logic [LABELS-1:0]     pair_select_b,
+  input  logic                   pair_valid,
+  input  logic                   pair_parity,
+  input  logic [1:0][LABELS-1:0] pair_select_a,
+  input  logic [1:0][LABELS-1:0] pair_select_b,
 
   // root lookup for the drain
-  input  logic                  root_parity,
-  input  logic [LABEL_BITS-1:0] root_label,
-  output logic [LABEL_BITS-1:0] root
+  input  logic                   root_parity,
+  input  logic [LABEL_BITS-1:0]  root_label,
+  output logic [LABEL_BITS-1:0]  root
 );
 
   localparam int GROUPS = LABELS / 8;
@@ -74,58 +74,57 @@ module gfd_merge
   logic [1:0]            bypass_merging;
   logic [LABEL_BITS-1:0] bypass_winner [2];
   logic [LABEL_BITS-1:0] bypass_loser [2];
-  logic                  order_merge;
-  logic [LABEL_BITS-1:0] order_lower;
-  logic [LABEL_BITS-1:0] order_higher;
+  logic [LABEL_BITS-1:0] next_a;
+  logic [LABEL_BITS-1:0] next_b;
 
   for (genvar p = 0; p < 2; p++) begin : g_stage_3
-    logic                  table_merging;
-    logic [LABEL_BITS-1:0] table_winner;
-    logic [LABEL_BITS-1:0] table_loser;
-    logic                  copy_merging;
-    logic [LABEL_BITS-1:0] copy_winner;
-    logic [LABEL_BITS-1:0] copy_loser;
+    logic                  compare_valid;
+    logic [LABEL_BITS-1:0] compare_a;
+    logic [LABEL_BITS-1:0] compare_b;
+    logic                  copy_valid;
+    logic [LABEL_BITS-1:0] copy_a;
+    logic [LABEL_BITS-1:0] copy_b;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        table_merging <= 1'b0;
+        compare_valid <= 1'b0;
       end else begin
-        table_merging <= pair_table[p] && !killed(1'(p)) && order_merge;
+        compare_valid <= pair_table[p] && !killed(1'(p));
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (pair_table[p]) begin
-        table_winner <= order_lower;
-        table_loser <= order_higher;
+        compare_a <= next_a;
+        compare_b <= next_b;
       end
     end
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        copy_merging <= 1'b0;
+        copy_valid <= 1'b0;
       end else begin
-        copy_merging <= pair_table[p] && !killed(1'(p)) && order_merge;
+        copy_valid <= pair_table[p] && !killed(1'(p));
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (pair_table[p]) begin
-        copy_winner <= order_lower;
-        copy_loser <= order_higher;
+        copy_a <= next_a;
+        copy_b <= next_b;
       end
     end
 
-    assign merging[p] = table_merging;
-    assign winner[p] = table_winner;
-    assign loser[p] = table_loser;
-    assign bypass_merging[p] = copy_merging;
-    assign bypass_winner[p] = copy_winner;
-    assign bypass_loser[p] = copy_loser;
+    assign merging[p] = compare_valid && compare_a != compare_b;
+    assign winner[p] = compare_a < compare_b ? compare_a : compare_b;
+    assign loser[p] = compare_a < compare_b ? compare_b : compare_a;
+    assign bypass_merging[p] = copy_valid && copy_a != copy_b;
+    assign bypass_winner[p] = copy_a < copy_b ? copy_a : copy_b;
+    assign bypass_loser[p] = copy_a < copy_b ? copy_b : copy_a;
   end
 
   // tables
@@ -151,8 +150,8 @@ module gfd_merge
       .rewrite      (merging[p]),
       .loser        (loser[p]),
       .winner       (winner[p]),
-      .select_a     (pair_select_a),
-      .select_b     (pair_select_b),
+      .select_a     (pair_select_a[p]),
+      .select_b     (pair_select_b[p]),
       .select_drain (drain_select),
       .root_a       (table_root_a[p]),
       .root_b       (table_root_b[p]),
@@ -164,56 +163,15 @@ module gfd_merge
   // A root that stage 3 is rewriting in this cycle is replaced by the winner (bypass).
   logic [LABEL_BITS-1:0] lookup_a;
   logic [LABEL_BITS-1:0] lookup_b;
-  logic                  bypass_valid;
-  logic [LABEL_BITS-1:0] bypass_root;
   logic                  bypass_a;
   logic                  bypass_b;
 
-  assign lookup_a = table_root_a[pair_parity];
-  assign lookup_b = table_root_b[pair_parity];
-  assign bypass_valid = bypass_merging[pair_parity];
-  assign bypass_root = bypass_winner[pair_parity];
-  assign bypass_a = bypass_valid && lookup_a == bypass_loser[pair_parity];
-  assign bypass_b = bypass_valid && lookup_b == bypass_loser[pair_parity];
-
-  // Each bypass case orders its own pair of roots, and the case picks the result.
-  logic [LABEL_BITS-1:0] lower [3];
-  logic [LABEL_BITS-1:0] higher [3];
-  logic [2:0]            differ;
-
-  always_comb begin
-    lower[0] = lookup_a < lookup_b ? lookup_a : lookup_b;
-    higher[0] = lookup_a < lookup_b ? lookup_b : lookup_a;
-    differ[0] = lookup_a != lookup_b;
-    lower[1] = bypass_root < lookup_b ? bypass_root : lookup_b;
-    higher[1] = bypass_root < lookup_b ? lookup_b : bypass_root;
-    differ[1] = bypass_root != lookup_b;
-    lower[2] = lookup_a < bypass_root ? lookup_a : bypass_root;
-    higher[2] = lookup_a < bypass_root ? bypass_root : lookup_a;
-    differ[2] = lookup_a != bypass_root;
-    unique case ({bypass_a, bypass_b})
-      2'b00: begin
-        order_lower = lower[0];
-        order_higher = higher[0];
-        order_merge = differ[0];
-      end
-      2'b10: begin
-        order_lower = lower[1];
-        order_higher = higher[1];
-        order_merge = differ[1];
-      end
-      2'b01: begin
-        order_lower = lower[2];
-        order_higher = higher[2];
-        order_merge = differ[2];
-      end
-      default: begin
-        order_lower = bypass_root;
-        order_higher = bypass_root;
-        order_merge = 1'b0;
-      end
-    endcase
-  end
+  assign lookup_a = table_root_a[0] | table_root_a[1];
+  assign lookup_b = table_root_b[0] | table_root_b[1];
+  assign bypass_a = bypass_merging[pair_parity] && lookup_a == bypass_loser[pair_parity];
+  assign bypass_b = bypass_merging[pair_parity] && lookup_b == bypass_loser[pair_parity];
+  assign next_a = bypass_a ? bypass_winner[pair_parity] : lookup_a;
+  assign next_b = bypass_b ? bypass_winner[pair_parity] : lookup_b;
 
   // drain lookup
   always_ff @(posedge clk) begin

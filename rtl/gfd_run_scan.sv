@@ -8,50 +8,50 @@
 module gfd_run_scan
   import gfd_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // scan register
-  input  logic                  scan_valid,
-  input  logic [9:0]            scan_x,
-  input  logic [1:0]            scan_saturated,
-  input  logic                  scan_open,
-  input  logic                  scan_close,
-  input  logic                  scan_first,
-  input  logic                  scan_last,
-  input  logic                  scan_odd_line,
-  input  logic                  scan_parity,
+  input  logic                   scan_valid,
+  input  logic [9:0]             scan_x,
+  input  logic [1:0]             scan_saturated,
+  input  logic                   scan_open,
+  input  logic                   scan_close,
+  input  logic                   scan_first,
+  input  logic                   scan_last,
+  input  logic                   scan_odd_line,
+  input  logic                   scan_parity,
 
   // frame control
-  input  logic                  frame_start,
-  input  logic                  frame_abort,
-  input  logic                  beat_parity,
+  input  logic                   frame_start,
+  input  logic                   frame_abort,
+  input  logic                   beat_parity,
 
   // run memory
-  output logic                  run_read_enable,
-  output logic [7:0]            run_read_address,
-  input  logic [31:0]           run_read_data,
-  output logic                  run_write_enable,
-  output logic [7:0]            run_write_address,
-  output logic [31:0]           run_write_data,
+  output logic                   run_read_enable,
+  output logic [7:0]             run_read_address,
+  input  logic [31:0]            run_read_data,
+  output logic                   run_write_enable,
+  output logic [7:0]             run_write_address,
+  output logic [31:0]            run_write_data,
 
   // merge stage 1
-  output logic                  pair_valid,
-  output logic                  pair_parity,
-  output logic [LABELS-1:0]     pair_select_a,
-  output logic [LABELS-1:0]     pair_select_b,
+  output logic                   pair_valid,
+  output logic                   pair_parity,
+  output logic [1:0][LABELS-1:0] pair_select_a,
+  output logic [1:0][LABELS-1:0] pair_select_b,
 
   // stored run, one cycle after its last pixel
-  output logic                  stored_valid,
-  output logic                  stored_parity,
-  output logic [LABEL_BITS-1:0] stored_label,
-  output logic                  stored_fresh,
+  output logic                   stored_valid,
+  output logic                   stored_parity,
+  output logic [LABEL_BITS-1:0]  stored_label,
+  output logic                   stored_fresh,
 
   // per frame parity
-  output logic [1:0][7:0]       allocated,
-  output logic [1:0]            run_overflow,
-  output logic [1:0]            label_overflow
+  output logic [1:0][7:0]        allocated,
+  output logic [1:0]             run_overflow,
+  output logic [1:0]             label_overflow
 );
 
   localparam int HEAD = 4;
@@ -234,14 +234,17 @@ module gfd_run_scan
     stored_entry <= store_entry;
   end
 
-  // The labels of a pair leave decoded, so that the table lookups in the next cycle need no
-  // decoder. They are loaded in every cycle and only read with pair_valid.
+  // The labels of a pair leave decoded, one select per table, so that the table lookups in
+  // the next cycle need neither a decoder nor the parity. They are loaded in every cycle and
+  // only read with pair_valid.
   always_ff @(posedge clk) begin
     if (pair) begin
       pair_parity <= scan_parity;
     end
-    pair_select_a <= LABELS'(1) << run_label;
-    pair_select_b <= LABELS'(1) << head.label;
+    for (int p = 0; p < 2; p++) begin
+      pair_select_a[p] <= scan_parity == 1'(p) ? LABELS'(1) << run_label : '0;
+      pair_select_b[p] <= scan_parity == 1'(p) ? LABELS'(1) << head.label : '0;
+    end
   end
 
   assign run_write_enable = stored_valid;
