@@ -137,9 +137,6 @@ ci-place: $(FLOW_OUT)/5_global_place.odb
 
 # Slow-corner timing with ideal clocks, and global-route congestion, after detailed placement
 timing-place: $(FLOW_OUT)/6_detail_place.odb
-cts: $(FLOW_OUT)/7_cts.odb
-route: $(FLOW_OUT)/8_route.odb
-final: $(FLOW_OUT)/final.gds
 	$(call RUN_STAGE,6_report,report_place.tcl)
 	@cat $(FLOW_OUT)/reports/6_timing_summary.rpt
 	@grep -A12 'Final congestion report' $(FLOW_OUT)/logs/6_report.log

@@ -3,10 +3,14 @@ include = "signoff/sakata_gfd.limits.toml"
 design = "design.json"
 patience = 4
 
+# results folder; a snapshot of a run can be judged with -D results=FOLDER
+[vars]
+results = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/final.odb"
+gds = "$results/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
