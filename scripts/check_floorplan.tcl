@@ -409,6 +409,21 @@ proc first_stage {inst} {
   return 0
 }
 
+# A net of a chain and the nets behind the buffers and delay cells that it drives
+proc scan_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && ![string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} continue
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} { lappend nets $out }
+    }
+  }
+  return $nets
+}
+
 set seen {}
 set chains_ok 1
 set ends_ok 1
@@ -426,18 +441,23 @@ dict for {index domain} $planned_chains {
   set ended 0
   while {1} {
     set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        if {$next ne "NULL"} {
-          puts "     chain $index forks at [$net getName]"
-          set chains_ok 0
+    set reached [scan_nets $net]
+    foreach hop $reached {
+      foreach iterm [$hop getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          if {$next ne "NULL"} {
+            puts "     chain $index forks at [$net getName]"
+            set chains_ok 0
+          }
+          set next [$iterm getInst]
         }
-        set next [$iterm getInst]
       }
     }
     if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} { set ended 1 }
+      foreach hop $reached {
+        foreach bterm [$hop getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$index\]"} { set ended 1 }
+        }
       }
       break
     }

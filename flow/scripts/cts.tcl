@@ -19,6 +19,105 @@ proc find_macro {pattern} {
   utl::error FLW 70 "no macro matches $pattern"
 }
 
+# Clock gates near their flops
+# A gate that drives a deep subtree puts that depth on top of its own, and the tree builder then
+# delays every ungated register to match (1.0 ns of the 4.5 ns insertion in the first complete
+# runs). So each gate gets a copy for every group of at most gate_group_size of its flops, placed
+# at the group's centre. No group straddles a macro stack.
+proc sink_spread {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+# The macro rows, merged where they stand back to back
+set stacks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend stacks [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
+}
+set merged {}
+foreach span [lsort -integer -index 0 $stacks] {
+  if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $span 1], [lindex $merged end 1])}]
+  } else {
+    lappend merged $span
+  }
+}
+set stacks $merged
+proc split_sinks {sinks} {
+  foreach stack $::stacks {
+    lassign $stack y0 y1
+    set below {}
+    set above {}
+    foreach iterm $sinks {
+      if {[lindex [$iterm getAvgXY] 2] < $y0} { lappend below $iterm } else { lappend above $iterm }
+    }
+    if {[llength $below] && [llength $above]} {
+      return [concat [split_sinks $below] [split_sinks $above]]
+    }
+  }
+  if {[llength $sinks] <= $::gate_group_size} {
+    return [list $sinks]
+  }
+  lassign [sink_spread $sinks] dx dy
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set keyed [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+  set ordered [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 0}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 $half-1]] [split_sinks [lrange $ordered $half end]]]
+}
+proc place_at_centre {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+}
+set gate_copies 0
+set original_gates {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] eq $clock_gate_cell} { lappend original_gates $gate }
+}
+foreach gate $original_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {![llength $sinks]} continue
+  set groups [split_sinks $sinks]
+  place_at_centre $gate [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$gate_copies"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$gate_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $group
+    incr gate_copies
+  }
+}
+puts "Clock gates: [llength $original_gates], copies: $gate_copies"
+connect_supplies
+
 # Trunk
 # The core clock enters at the south end of the west edge. Strong buffers on a double-width rule
 # carry it east along the foot of band A and north up channel 2, to the point where R2 meets R3.
@@ -67,13 +166,15 @@ for {set k 0} {$k < $stages} {incr k} {
   }
 }
 
+# Nets and cells get distinct names: a SPEF reader took the node clock_trunk_1:21 of a net named
+# like its driver for a pin of that cell, and dropped the trunk's parasitics.
 set driver_net $port_net
 set trunk_nets [list [$port_net getName]]
 set trunk_insts {}
 set k 0
 foreach site $sites {
   set inst [odb::dbInst_create $block $buffer_master clock_trunk_$k]
-  set net [odb::dbNet_create $block clock_trunk_$k]
+  set net [odb::dbNet_create $block clock_trunk_net_$k]
   $net setSigType CLOCK
   [$inst findITerm A] connect $driver_net
   [$inst findITerm X] connect $net
@@ -85,16 +186,59 @@ foreach site $sites {
   set driver_net $net
   incr k
 }
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $driver_net
+
+# Distribution over the bands
+# One driver per logic band takes the clock from the trunk's end: band A just below R2 and band B
+# just above R3, both in channel 2, and band C through a repeater below R4 and channel 2 of R4.
+# Each band's sinks, SRAM clock pins by the band their pins face, hang on their band's driver, so
+# no branch of the tree below has to cross a macro stack. A single tree over the die crossed the
+# R2/R3 stack with its upper branches, and their routed detours skewed it by over 1 ns.
+lassign [lindex $stacks 1] ab_y0 ab_y1
+lassign [lindex $stacks 2] bc_y0 bc_y1
+# A sink belongs to the band on its side of the seam where the two rows of a stack meet, so that
+# cells in a channel or beside a shorter row go with the band that they open onto.
+proc seam {y0} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $y0} { return [[$inst getBBox] yMax] }
+  }
 }
-foreach name [lrange $trunk_nets 0 end-1] {
+set ab_seam [seam $ab_y0]
+set bc_seam [seam $bc_y0]
+set row_h [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_sites [dict create \
+  A [list $channel_x [expr {[um $ab_y0] - $macro_halo - 2 * $row_h}] $driver_net] \
+  B [list $channel_x [expr {[um $ab_y1] + $macro_halo + $row_h}] $driver_net] \
+  C_repeater [list $channel_x [expr {[um $bc_y0] - $macro_halo - 2 * $row_h}] $driver_net] \
+  C [list $channel_x [expr {([um $bc_y1] + [um [[$block getCoreArea] yMax]]) / 2}] C_repeater]]
+set band_nets [dict create]
+dict for {band site} $band_sites {
+  lassign $site x y source
+  set inst [odb::dbInst_create $block $buffer_master clock_band_$band]
+  set net [odb::dbNet_create $block clock_band_net_$band]
+  $net setSigType CLOCK
+  set source_net [expr {$source eq "C_repeater" ? [dict get $band_nets C_repeater] : $source}]
+  [$inst findITerm A] connect $source_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round(($x - [um [$buffer_master getWidth]] / 2) * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend trunk_insts $inst
+  dict set band_nets $band $net
+}
+set band_count [dict create A 0 B 0 C 0]
+foreach iterm $sinks {
+  set y [lindex [$iterm getAvgXY] 2]
+  set band [expr {$y <= $ab_seam ? "A" : ($y <= $bc_seam ? "B" : "C")}]
+  $iterm disconnect
+  $iterm connect [dict get $band_nets $band]
+  dict incr band_count $band
+}
+foreach name [concat $trunk_nets [list clock_band_net_C_repeater]] {
   assign_ndr -ndr clock_trunk -net $name
 }
 connect_supplies
 puts [format "Clock trunk: %d x %s over %.0f um, from (%.0f, %.0f) to (%.0f, %.0f)" $stages $trunk_buffer \
   $length $start_x $start_y $channel_x $top_y]
+puts "Clock sinks by band: $band_count"
 
 # The trunk buffers go where they were drawn and the cells beside them make room.
 detailed_placement
@@ -104,19 +248,14 @@ foreach inst $trunk_insts {
 elapsed trunk
 
 # Tree
-# Every clock root the tree builder must see: the trunk's end, the ring clock and the output of every
-# clock gate, so that the gated branches get their own balanced trees.
-set tree_roots [list [$driver_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} { lappend tree_roots [$net getName] }
-}
-# The tree builder splits its net list at blanks, so the names go in as one plain string.
-clock_tree_synthesis -clk_nets [join $tree_roots " "] -root_buf $tree_root_buffer -buf_list $tree_buffers \
+# The tree builder finds both clocks from the constraints and passes the trunk, whose nets have a
+# single load each. Clock gates and SRAM clock pins go on one subtree and the flops on another, and
+# the builder then balances the two, and every gated branch, against each other.
+# Dummy loads are left out: the builder finds no layout for its dummy inverter here (CTS-0118).
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-  -distance_between_buffers $tree_buffer_distance -library $tree_library -apply_ndr none \
-  -dont_use_dummy_load
+  -macro_clustering_size $tree_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance -library $tree_library -apply_ndr none -dont_use_dummy_load
 connect_supplies
 detailed_placement
 elapsed clock_tree_synthesis
@@ -164,7 +303,7 @@ foreach macro [$block getInsts] {
     if {$tied} continue
     set pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
     insert_buffer -buffer_cell $sram_delay_cell -load_pins $pin -buffer_name sram_hold_$delay_cells \
-      -net_name sram_hold_$delay_cells
+      -net_name sram_hold_net_$delay_cells
     incr delay_cells
   }
 }

@@ -7,6 +7,19 @@ read_constraints $::env(FUNC_SDC)
 free_scan_enable
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# High-fanout nets again
+# The gain buffers from before placement have served the placer. Built without locations, their
+# trees mix loads from both sides of a macro stack (520 of 807 nets across R2/R3 came from them,
+# and global routing did not converge), so they go, and repair_design rebuilds those nets from the
+# placed loads.
+set gain_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match gain* [$inst getName]]} { lappend gain_buffers $inst }
+}
+if {[llength $gain_buffers]} {
+  remove_buffers $gain_buffers
+}
+
 # Slew, capacitance and fanout, ahead of legalization
 estimate_parasitics -placement
 repair_design

@@ -13,8 +13,10 @@ connect_supplies
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 set block [ord::get_db_block]
 set physical {}
-foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-  if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER}} { lappend physical [$master getName] }
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER}} { lappend physical [$master getName] }
+  }
 }
 write_db $flow_out/final.odb
 write_def $flow_out/final.def
@@ -31,16 +33,18 @@ read_spef -corner fast $flow_out/final.spef
 elapsed extraction
 
 # Timing, functional mode
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $reports/9_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $reports/9_hold_fast.rpt
-report_checks -path_delay min -corner slow -group_path_count 20 -digits 3 > $reports/9_hold_slow.rpt
-file delete $reports/9_summary.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -digits 3 > $reports/9_hold_slow.rpt
+report_wns -max -digits 3 > $reports/9_summary.rpt
+report_tns -max -digits 3 >> $reports/9_summary.rpt
+report_wns -min -digits 3 >> $reports/9_summary.rpt
+report_tns -min -digits 3 >> $reports/9_summary.rpt
 foreach corner {slow fast} {
   foreach side {max min} {
-    report_wns -corner $corner -$side -digits 3 >> $reports/9_summary.rpt
-    report_tns -corner $corner -$side -digits 3 >> $reports/9_summary.rpt
+    report_checks -path_delay $side -scenes $corner -format slack_only -digits 3 >> $reports/9_summary.rpt
   }
 }
 report_clock_skew -digits 3 > $reports/9_clock.rpt

@@ -17,15 +17,16 @@ foreach port {scan_en scan_mode} {
 }
 
 # High-fanout nets
-# Gain-based buffer trees go in ahead of placement, so that the placer sees them. Built after
-# placement by the electrical repair, those nets became chains of the smallest buffer, and the
-# worst paths spent half their delay in them (WNS -1.56 ns against +0.01 ns at detailed placement).
+# Gain-based buffer trees go in ahead of placement, so that the placer sees the loads of a wide
+# net as one group. Placed without them, the logic behind such nets spread out and the worst
+# paths read -1.56 ns at detailed placement. Detailed placement takes them out again.
 repair_design -pre_placement
 connect_supplies
 
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_options
 
 source flow/scripts/scan_stitch.tcl
+connect_supplies
 
 check_constraints
 write_stage 5_global_place

@@ -29,13 +29,11 @@ proc read_constraints {sdc} {
 
 # The flow leaves scan_en free, so that the shift enable is buffered and shift paths are
 # repaired too. Sign-off holds it by case analysis in each mode.
-# The enable itself only has to settle within a shift period (50 ns, seven core periods).
-# Timed against one core period, its tree to every flop over the die set the worst slack and
-# held repair on it.
+# The enable itself only has to settle within a shift period of 50 ns. Timed against one core
+# period, its tree to every flop over the die set the worst slack and held repair on it.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_multicycle_path -setup 7 -from [get_ports scan_en]
-  set_multicycle_path -hold 6 -from [get_ports scan_en]
+  set_max_delay 50.0 -from [get_ports scan_en]
 }
 
 # Unconstrained endpoints, unclocked registers and loops end the run.

@@ -60,6 +60,30 @@ source flow/scripts/route_layers.tcl
 global_route -congestion_report_file $flow_out/reports/8_congestion.rpt -verbose
 elapsed global_route
 
+# Slew, setup and hold again on the global routes, whose detours around the macro stacks the
+# placement estimate did not see (the first complete run read slews up to 4.4 ns once routed)
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/8_electrical_before.rpt
+global_route -start_incremental
+# The extracted layout read 699 slews over the 1.2 ns limit (up to 2.2 ns) where the global routes
+# had left 30, so this pass repairs towards the ECO revision's tighter limit.
+set_max_transition $eco_data_transition [current_design]
+repair_design -max_utilization $repair_max_utilization
+set_max_transition $data_transition [current_design]
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+connect_supplies
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/8_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/8_electrical_after.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+elapsed repair_timing
+
 # Antennas on the global routes
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
 connect_supplies
@@ -71,11 +95,25 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose -report_file_name $flow_out/reports/8_check_placement.rpt
 
-# Detailed routing
+# Detailed routing, on the signal layers that route_layers.tcl set
 set_thread_count $::env(NUM_CORES)
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $flow_out/reports/8_route_drc.rpt -verbose 1
+detailed_route -output_drc $flow_out/reports/8_route_drc.rpt -verbose 1
 elapsed detailed_route
-check_antennas -report_file $flow_out/reports/8_antenna.rpt
+
+# Antennas left on the detailed routes
+# Diodes need room, so the fill goes for each round and comes back before the router mends the
+# nets. The first complete run left 37 nets here.
+set rounds 0
+while {[check_antennas -report_file $flow_out/reports/8_antenna.rpt] && $rounds < $antenna_rounds} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 3
+  detailed_placement
+  filler_placement $fill_cells
+  connect_supplies
+  detailed_route -output_drc $flow_out/reports/8_route_drc.rpt -verbose 1
+  incr rounds
+  elapsed "antenna round $rounds"
+}
+check_placement -verbose -report_file_name $flow_out/reports/8_check_placement.rpt
 
 write_stage 8_route

@@ -125,3 +125,37 @@ dict for {index entry} [lsort -integer -stride 2 -index 0 $chains] {
   puts [format "  %d  %-8s %5d flops, %8.0f um, %s to %s" $index $domain [llength $chain] $length \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
+
+# Port buffers
+# The scan ports are joined after buffer_ports has run, so each gets its buffer here, beside its pin.
+# Without it the chain's last flop drove the wire to the pin and broke the slew limit there.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $::block $::port_buffer_master "[$bterm getName]_buffer"]
+  set inner [odb::dbNet_create $::block "[$bterm getName]_buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core xMin]), [$::core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$::core yMin]), [$::core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+foreach index [dict keys $chains] {
+  port_buffer [$block findBTerm scan_in\[$index\]]
+  port_buffer [$block findBTerm scan_out\[$index\]]
+}
+

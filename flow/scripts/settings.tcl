@@ -50,6 +50,7 @@ set pin_layer_vertical Metal2
 
 # Routing cells: plain fill only, since decap cells break Metal1 spacing on this kit
 set antenna_diode sg13g2_antennanp
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
@@ -61,8 +62,10 @@ set scan_twin {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-# Cells that repair must not pick: clock gates are instantiated by the RTL only
-set dont_use_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}
+# Cells that repair must not pick: clock gates are instantiated by the RTL only, and the smallest
+# buffer made slow fanout trees and repeater chains (a 20-stage chain of it set the worst path
+# after the tree).
+set dont_use_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_buf_1}
 
 # Placement
 set place_density 0.55
@@ -73,7 +76,7 @@ set global_place_options {-routability_driven}
 # accumulators of R2, one buffer every stage length. The tree below it keeps to the fanout limit.
 set clock_gate_cell sg13g2_slgcp_1
 set trunk_buffer sg13g2_buf_16
-set trunk_stage_length 400.0
+set trunk_stage_length 600.0
 set trunk_width 0.4
 set trunk_spacing 0.42
 set trunk_foot_macro *u_labeler.u_run_mem.u_macro
@@ -84,7 +87,12 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_library sg13g2_stdcell_slow_1p08V_125C
 set tree_cluster_size 8
 set tree_cluster_diameter 60
-set tree_buffer_distance 100
+set gate_cluster_diameter 150
+# Gate copies for every 12 flops: at placement 3.56 ns of insertion and 0.43 ns of skew, against
+# 3.68 and 0.50 with groups of 6 (three buffers under each copy) and 3.62 and 0.61 with 24.
+set gate_group_size 12
+# A buffer every 200 um put three repeaters on each first-level branch across a band.
+set tree_buffer_distance 400
 
 # Repair after the tree
 # Hold is repaired 20 ps beyond the constraint's 40 ps, and data transition towards the 0.75 ns of
