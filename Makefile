@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 CONFIG := signoff/sakata_gfd.toml
 
-.PHONY: all model cases bench function early ci clean
+.PHONY: all model cases bench function coverage early ci signoff clean
 
 all: place
 
@@ -20,7 +20,10 @@ bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+coverage:
+	signoff run $(CONFIG) --only design,coverage --out build/signoff/coverage
 
 # constraints and scan ports on the placed database, every mode and corner
 early: build/flow/5_global_place.odb
@@ -30,11 +33,17 @@ early: build/flow/5_global_place.odb
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	$(MAKE) checks-selftest
 	$(MAKE) ci-place NUM_CORES=$(THREADS)
 	$(MAKE) early
 
+# full sign-off of the final layout, both modes, every corner, then the own checks on it
+signoff: build/flow/final.gds
+	status=0; signoff run $(CONFIG) -j $(THREADS) || status=$$?; $(MAKE) checks || status=1; exit $$status
+
 include flow/flow.mk
+include scripts/checks/checks.mk
 
 clean:
 	rm -rf build/*

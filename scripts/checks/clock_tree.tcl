@@ -13,8 +13,30 @@ if {[catch {read_sdc [readable $sdc]} message]} {
   fail "cannot read $sdc: $message"
 }
 set_propagated_clock [all_clocks]
+
+# Parasitics
+# The SPEF reader only warns about a node that it cannot place, for example a subnode of a
+# net that has the name of an instance, and drops its resistors and capacitors. The figures
+# would then come out low, so any warning fails the check.
+set unannotated [dict create]
 if {$spef ne ""} {
-  read_spef [readable $spef]
+  # The capture runs its body in a scope of its own and keeps an error as text.
+  with_output_to_variable spef_log [list read_spef [readable $spef]]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\n]*} $spef_log]
+  if {[llength $warnings]} {
+    set places [lsort -unique [regexp -all -inline {pin [^ :]+:} $spef_log]]
+    foreach line [lrange $warnings 0 2] {
+      puts "  $line"
+    }
+    fail "[llength $warnings] warnings while reading $spef (nodes not found on [llength $places] nets:\
+      [join [lmap place [lrange $places 0 9] {string range $place 4 end-1}]]), so its parasitics are incomplete"
+  }
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  foreach line [lrange [split $report \n] 1 end] {
+    if {[string trim $line] ne ""} {
+      dict set unannotated [string trim $line] 1
+    }
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -43,6 +65,17 @@ proc kind {master} {
   return [dict get $::kinds $name]
 }
 
+# Flop and SRAM clock pins by their Liberty, since the LEF marks most of them as signals
+set clock_pins [dict create]
+proc register_clock {iterm} {
+  set name "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::clock_pins $name]} {
+    set pin [lindex [get_lib_pins -quiet */$name] 0]
+    dict set ::clock_pins $name [expr {$pin ne "" && [get_property $pin is_register_clock]}]
+  }
+  return [dict get $::clock_pins $name]
+}
+
 # Sinks of a clock port, with the number of inversions on the way to each
 proc clock_sinks {port} {
   set bterm [$::block findBTerm $port]
@@ -50,7 +83,8 @@ proc clock_sinks {port} {
     fail "clock port $port is missing or unconnected"
   }
   set sinks {}
-  set others 0
+  set others [dict create]
+  set drivers [list $port]
   set queue [list [list [$bterm getNet] 0]]
   set seen [dict create]
   while {[llength $queue]} {
@@ -63,21 +97,22 @@ proc clock_sinks {port} {
       set inst [$iterm getInst]
       set kind [kind [$inst getMaster]]
       if {$kind eq "sink"} {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[register_clock $iterm]} {
           lappend sinks [list $iterm $inverted]
         } else {
-          incr others
+          dict incr others "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
         }
         continue
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+          lappend drivers "[$inst getName]/[[$output getMTerm] getName]"
         }
       }
     }
   }
-  return [list $sinks $others]
+  return [list $sinks $others $drivers]
 }
 
 proc arrival {pin edge} {
@@ -101,14 +136,26 @@ foreach clock $clocks {
   }
   set port [get_full_name [lindex $sources 0]]
   set origin [arrival [lindex $sources 0] rise]
-  lassign [clock_sinks $port] sinks others
+  lassign [clock_sinks $port] sinks others drivers
   if {[llength $sinks] == 0} {
     fail "clock $name reaches no sink"
   }
 
+  # Every net of the tree must have its parasitics
+  set bare {}
+  foreach driver $drivers {
+    set pin [expr {$driver eq $port ? [get_ports $port] : [sta::find_pin $driver]}]
+    if {$pin ne "" && $pin ne "NULL" && [dict exists $unannotated [get_full_name $pin]]} {
+      lappend bare $driver
+    }
+  }
+  if {[llength $bare]} {
+    fail "[llength $bare] nets of clock $name have no parasitics in $spef, for example [lindex $bare 0]"
+  }
+
   # Latency from the port to each sink's clock pin, for the edge that the sink takes
   set latencies {}
-  set macro_pins 0
+  set macro_latencies {}
   foreach entry $sinks {
     lassign $entry iterm inverted
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -119,7 +166,7 @@ foreach clock $clocks {
     set edge [expr {$inverted ? "fall" : "rise"}]
     lappend latencies [list [expr {[arrival $pin $edge] - $origin}] $pin_name]
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr macro_pins
+      lappend macro_latencies [lindex $latencies end 0]
     }
   }
   set latencies [lsort -real -index 0 $latencies]
@@ -127,10 +174,17 @@ foreach clock $clocks {
   lassign [lindex $latencies end] latest latest_pin
   set skew [expr {$latest - $earliest}]
 
-  puts [format "clock-tree: %s from %s, %d sinks (%d macro clock pins), %d other loads" \
-    $name $port [llength $sinks] $macro_pins $others]
+  puts [format "clock-tree: %s from %s, %d sinks (%d macro clock pins), %d nets, %d other loads" \
+    $name $port [llength $sinks] [llength $macro_latencies] [llength $drivers] [tcl::mathop::+ 0 {*}[dict values $others]]]
+  dict for {load count} $others {
+    puts [format "  other load %-28s %5d" $load $count]
+  }
   puts [format "  insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
     $latest $insertion_limit $skew $skew_limit]
+  if {[llength $macro_latencies]} {
+    puts [format "  macro clock pins %.3f to %.3f ns" [tcl::mathfunc::min {*}$macro_latencies] \
+      [tcl::mathfunc::max {*}$macro_latencies]]
+  }
   set count [expr {min(3, [llength $latencies])}]
   foreach entry [lrange $latencies end-[expr {$count - 1}] end] {
     puts [format "  latest    %.3f ns  %s" {*}$entry]

@@ -56,10 +56,11 @@ proc um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Fill, decap, taps and end caps are left out of cell area, as sign-off leaves them out.
+# Fill, decap, taps and end caps are left out of cell area, as sign-off leaves them out, and
+# so are the antenna diodes that routing adds, which only makes the checks' shares stricter.
 proc physical_only {master} {
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     return 1
   }
-  return [regexp {_(fill|decap|tap)} [$master getName]]
+  return [regexp {_(fill|decap|tap|antenna)} [$master getName]]
 }

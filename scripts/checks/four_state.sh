@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 design=$(realpath -e "${1:-$root/design.json}") || { echo "4-state: FAIL no design file ${1:-}"; exit 1; }
 design_dir=$(dirname "$design")
-work=$root/build/checks/four_state
+work=${CHECK_WORK:-$root/build/checks/four_state}
 mkdir -p "$work"
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
@@ -69,3 +69,4 @@ if [ $status -ne 0 ] || ! grep -q '^4-state: [0-9]* cycles, 0 unknown control ou
   echo "4-state: FAIL (vvp exit $status), see $work/simulate.log"
   exit 1
 fi
+echo "4-state: PASS"

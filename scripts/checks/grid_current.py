@@ -123,12 +123,19 @@ class Shapes:
                 self.bins[(layer, i, j)].append((box, data))
 
     def holding(self, layer, *points, margin=TOLERANCE):
+        # A shape within the margin can sit in the next bin when the point is near a bin edge.
         x, y = points[0]
         found = []
-        for box, data in self.bins.get((layer, int(x // BIN), int(y // BIN)), []):
-            if all(box[0] - margin <= px <= box[2] + margin and box[1] - margin <= py <= box[3] + margin
-                   for px, py in points):
-                found.append((box, data))
+        seen = set()
+        for i in range(int((x - margin) // BIN), int((x + margin) // BIN) + 1):
+            for j in range(int((y - margin) // BIN), int((y + margin) // BIN) + 1):
+                for box, data in self.bins.get((layer, i, j), []):
+                    if (box, data) in seen:
+                        continue
+                    seen.add((box, data))
+                    if all(box[0] - margin <= px <= box[2] + margin and box[1] - margin <= py <= box[3] + margin
+                           for px, py in points):
+                        found.append((box, data))
         return found
 
 
@@ -203,6 +210,10 @@ def main():
     files = sorted(glob.glob(os.path.join(folder, "*.current.csv")))
     if not files:
         fail(f"{folder} has no NET.current.csv")
+    # A grid that stays the same would still match current files of an older layout.
+    for path in files:
+        if os.path.getmtime(path) < os.path.getmtime(odb):
+            fail(f"{path} is older than {odb}, so it belongs to an earlier layout")
 
     conductors, kinds, limits = read_limits(lef)
     with tempfile.TemporaryDirectory() as scratch:

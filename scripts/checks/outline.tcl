@@ -33,15 +33,24 @@ if {$width <= 0 || $height <= 0 || $core_area <= 0} {
 }
 set aspect [expr {$width / $height}]
 
+# Fill and antenna diodes are counted apart, since the floorplan's figure has neither.
 set cell_area 0.0
 set macro_area 0.0
+set physical_area 0.0
+set physical_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [um2 $master]}]
-  } elseif {![physical_only $master]} {
+  } elseif {[physical_only $master]} {
+    set physical_area [expr {$physical_area + [um2 $master]}]
+    incr physical_count
+  } else {
     set cell_area [expr {$cell_area + [um2 $master]}]
   }
+}
+if {$cell_area <= 0} {
+  fail "$odb has no standard cells"
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
@@ -50,6 +59,8 @@ puts [format "outline: die %.2f x %.2f um, aspect %.3f (limits %.1f to %.1f, flo
   $width $height $aspect $aspect_min $aspect_max $die_aspect]
 puts [format "outline: core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.2f%% (floorplan %.2f%%, %+.2f points since)" \
   $core_area $cell_area $macro_area $utilization $target [expr {$utilization - $target}]]
+puts [format "outline: %d fill, decap and antenna cells, %.0f um2 (%.2f%% of the core), not counted" \
+  $physical_count $physical_area [expr {100.0 * $physical_area / $core_area}]]
 
 set failed {}
 if {$aspect < $aspect_min || $aspect > $aspect_max} {

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 checks=$root/scripts/checks
-work=$root/build/checks/scan_shift
+work=${CHECK_WORK:-$root/build/checks/scan_shift}
 if [ $# -ne 2 ]; then
   echo "scan-shift: FAIL usage: scan_shift.sh NETLIST.v|DATABASE.odb CHAINS"
   exit 1
@@ -83,3 +83,4 @@ if [ $status -ne 0 ] || ! grep -q '^scan-shift: [0-9]* chains, [0-9]* flops, [0-
   echo "scan-shift: FAIL (exit $status), see $work/simulate.log"
   exit 1
 fi
+echo "scan-shift: PASS"

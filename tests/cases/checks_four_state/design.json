@@ -1,0 +1,4 @@
+{
+  "top": "sakata_gfd",
+  "files": ["sakata_gfd.sv"]
+}

@@ -1,0 +1,2 @@
+# Clock of the self-test layouts
+create_clock -name clk -period 10.0 [get_ports clk]
