@@ -12,39 +12,50 @@ First review
 =====  ========  ===========================================================  ===========================================================  =================================================
 id     severity  failing case                                                 fix                                                          covered by
 =====  ========  ===========================================================  ===========================================================  =================================================
-DR-1   high      A run over six previous-line fragments, looked up one per    Overlaps are tested in stream order as each previous-line    ``merges`` (comb over many runs); RTL assertion
-                 cycle after it ended, delayed the next run's record write    run is passed. The first gives the label, later ones go to   on the 8-cycle record deadline in every run
-                 to 10 cycles after its last pixel, against 8.                the merge pipeline as pairs, at most one a cycle.
-DR-2   high      8-connectivity lets one beat meet two new previous-line      Components are 4-connected.                                  model self-test; ``merges`` (diagonal contacts,
-                 runs, so overlaps could arrive two a cycle.                                                                               expected as separate sources)
+DR-1   high      A run over six previous-line fragments, looked up one per    Overlaps are tested in stream order as each previous-line    ``merges`` (combs over many runs); RTL assertion
+                 cycle after it ended, delayed the next run's record write    run is passed. The first gives the label, later ones go to   ``record_deadline`` (8-cycle record deadline) in
+                 to 10 cycles after its last pixel, against 8.                the merge pipeline as pairs, at most one a cycle.            every run
+DR-2   high      8-connectivity lets one beat meet two new previous-line      Components are 4-connected.                                  model self-test
+                 runs, so overlaps could arrive two a cycle.                                                                               ``test_diagonal_contact_gives_two_components``;
+                                                                                                                                           ``merges`` (diagonal contacts, expected as
+                                                                                                                                           separate sources); RTL assertion ``single_pair``
+                                                                                                                                           in every run
 DR-3   high      Accumulator halves were never cleared, so frame 2 added      The first run of a new label writes its record, and the      ``parity`` (different scenes in frames 0 and 2);
-                 onto frame 0's records, and early frames onto power-up       drain visits only labels the frame allocated.                gate-level runs from random memory
-                 contents.
+                 onto frame 0's records, and early frames onto power-up       drain visits only labels the frame allocated.                sign-off gate simulation, every run from three
+                 contents.                                                                                                                 random starts and from all ones
 DR-4   high      A toggle handshake left the core on defaults after a core    Four-phase exchange, shadow without asynchronous reset,      ``ring``, ``reset_core``, ``reset_ring``,
                  reset, never sent defaults after a ring reset, and could     the ring sends after each strobe and after its reset, the    ``reset_both`` with read-back
                  tear the configuration in a ring reset during a capture.     core asks after its reset and holds ``pix_tready`` low.
-DR-5   medium    A full-width run is read by the next line two cycles after   Writes in flight are bypassed to reads of the same entry.    ``merges`` (full-width run, then a run at x = 0)
-                 its last pixel, before its write lands.
+DR-5   medium    A full-width run is read by the next line two cycles after   Writes in flight are bypassed to reads of the same entry.    ``merges`` (full-width run, then a run at x = 0;
+                 its last pixel, before its write lands.                                                                                   five runs with the last on the last pixel, read
+                                                                                                                                           back while its write is in flight)
 DR-6   medium    One table and label counter served two frames around a       Two tables and counters by parity, and every run, merge,     ``parity`` (blobs at the last and first pixels of
                  frame boundary, and the last tile of frame N went into       record and tile write carries its parity.                    consecutive frames, no blanking)
                  frame N+1's set.
 DR-7   medium    Below 1536 lines the sampler and mask read tile rows the     Samples and mask rows are clamped to the frame's own rows,   ``short_frames`` (crop after a full frame,
-                 frame never wrote, and 2016 lines overflowed the bank        and the ring accepts 32 to 1536 in steps of 32.              illegal ``lines``)
-                 addresses.
-DR-8   medium    Frame N+1's drain could overwrite the source table while     The older frame is dropped or skipped and its packets are    ``backpressure``, ``malformed`` (early start of
-                 frame N's mask builder still read it.                        closed before the table is written.                          frame)
-DR-9   medium    A flat or rising fit gave a zero or negative divisor and a   Codes 0 and 255 for the two edge cases, and such rays        model self-test; ``sources`` (saturated field,
-                 wrapped radius.                                              clear the confidence flag.                                   adjacent sources)
-DR-10  low       Per-ray edge flags had no field in the descriptor.           Clamping shows in ``confident`` and in codes 0 and 255.      descriptor format in the interface document
+                 frame never wrote, and 2016 lines overflowed the bank        and the ring accepts 32 to 1536 in steps of 32.              illegal ``lines``); model self-test
+                 addresses.                                                                                                                ``test_mask_rows_beyond_frame_are_zero``
+DR-8   medium    Frame N+1's drain could overwrite the source table while     The older frame is dropped or skipped and its packets are    ``backpressure`` (port stalls longer than a short
+                 frame N's mask builder still read it.                        closed before the table is written.                          frame, and a frame dropped while its mask is
+                                                                                                                                           being built), ``malformed`` (early start of
+                                                                                                                                           frame)
+DR-9   medium    A flat or rising fit gave a zero or negative divisor and a   Codes 0 and 255 for the two edge cases, and such rays        model self-test
+                 wrapped radius.                                              clear the confidence flag.                                   ``test_bright_flat_ray_gives_255``; ``sources``
+                                                                                                                                           (saturated field, adjacent sources)
+DR-10  low       Per-ray edge flags had no field in the descriptor.           Clamping shows in ``confident`` and in codes 0 and 255.      model self-tests ``test_packet_layout`` and
+                                                                                                                                           ``test_edge_and_confident_flags``; every bench
+                                                                                                                                           run compares codes and ``confident`` beat by beat
 DR-11  medium    The drain's port share had no bound; a fence-like frame      Only stored runs update records, at most 128 a line, so the  ``overflow`` (stripes right after 128 labels,
                  with a run ending every beat left it none.                   drain keeps at least 832 cycles of 960.                      with ``tail_cycles``)
-DR-12  high      0.6 mm2 of cells ignored scan flops, which put a 2200 x      The outline is sized from the scan-mapped trial synthesis.   trial synthesis record in runs/
-                 1460 um core at 58% rather than 53%.
-DR-13  medium    SRAM input hold is about 1.0 ns at the slow corner, and a    No offset; one delay cell on every driven SRAM input.        routed runs, SRAM input hold slack and hold-cell
-                 deliberate early SRAM clock would spend half the skew                                                                     share
-                 limit without fixing it.
-DR-14  medium    Repairing macro-input hold only to 40 ps would leave the     The base repairs hold with 20 ps of margin and data          ECO run record, touched instances against 5%
-                 ECO most of its 5% of instances for the step to 60 ps.       transition towards 0.75 ns where cheap.
+DR-12  high      0.6 mm2 of cells ignored scan flops, which put a 2200 x      The outline is sized from the scan-mapped trial synthesis.   trial synthesis record in runs/;
+                 1460 um core at 58% rather than 53%.                                                                                      ``check_floorplan.tcl`` (utilization of the
+                                                                                                                                           scan-mapped database) and ``outline.tcl``
+DR-13  medium    SRAM input hold is about 1.0 ns at the slow corner, and a    No offset; one delay cell on every driven SRAM input.        sign-off hold timing at the fast corner on the
+                 deliberate early SRAM clock would spend half the skew                                                                     routed database (SRAM input slack);
+                 limit without fixing it.                                                                                                  ``hold_share.tcl``
+DR-14  medium    Repairing macro-input hold only to 40 ps would leave the     The base repairs hold with 20 ps of margin and data          sign-off ``frozen`` check of the ECO against the
+                 ECO most of its 5% of instances for the step to 60 ps.       transition towards 0.75 ns where cheap.                      routed base (cells added, resized and moved);
+                                                                                                                                           ``hold_share.tcl``
 =====  ========  ===========================================================  ===========================================================  =================================================
 
 Second review
@@ -56,11 +67,12 @@ id     severity  failing case                                                 fi
 DR-15  high      With ``tready`` registered at the east ports, the output     Each ``tready`` steers the output and skid registers in its  ``backpressure`` (patterns that differ only in
                  flops could not tell in cycle 0 whether beat A had left,     own cycle. About 4 ns remain after the 2.9 ns input delay.   the cycle a beat is offered)
                  so A was sent twice or lost.
-DR-16  medium    A dark flat ray (headlamp at night) matched both the 255     Code 0 is tested first.                                      model self-test; ``sources`` (dark flat glow)
-                 rule (zero slope) and the 0 rule (starts below the level),
+DR-16  medium    A dark flat ray (headlamp at night) matched both the 255     Code 0 is tested first.                                      model self-test ``test_dark_flat_ray_gives_0``;
+                 rule (zero slope) and the 0 rule (starts below the level),                                                                ``sources`` (dark flat glow)
                  and a slope-first test gave 255 and a large mask.
-DR-17  high      An early start of frame 10 lines into frame N+1 abandoned    A truncated frame is discarded, restarts in the same         ``malformed`` (early start of frame)
-                 a good frame N and reported the fragment with a stale map.   halves, and frame N's work goes on.
+DR-17  high      An early start of frame 10 lines into frame N+1 abandoned    A truncated frame is discarded, restarts in the same         ``malformed`` (early start of frame); ``parity``
+                 a good frame N and reported the fragment with a stale map.   halves, and frame N's work goes on.                          (frame cut after one beat while the previous
+                                                                                                                                           frame's last runs are still in the scan)
 DR-18  high      A port stalled across two frame ends left frame N+1's        Every start of frame initialises the table and counter of    ``backpressure`` (stall across two frame ends)
                  table and label counter in place for frame N+3.              its parity, and a frame that never started is skipped.
 DR-19  high      A strobe during a configuration exchange could change the    A separate send register loads from the shadow only when no  ``ring`` (strobe during a transfer)
@@ -78,3 +90,15 @@ cycle in which it fills depends on when each previous-line entry is released,
 so overflow would follow pipeline timing and the model could not predict it.
 The change lowers the worst-case record updates per line from 256 to 128,
 which raises the drain's share (DR-11), and caps a line at 128 stored runs.
+
+===========================================================  =================================================
+change                                                       covered by
+===========================================================  =================================================
+Run memory in two halves of 128 runs by line parity, a run   model self-tests
+that finds its line's half full is not labeled and sets      ``test_129th_run_of_a_line_overflows`` and
+``run_overflow``.                                            ``test_unstored_run_does_not_connect``;
+                                                             ``overflow`` (960 runs a line right after a frame
+                                                             that fills the labels, with ``tail_cycles``);
+                                                             ``merges`` (a line's fifth run read back from its
+                                                             half while its write is in flight)
+===========================================================  =================================================

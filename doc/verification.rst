@@ -110,31 +110,89 @@ run                what it covers
                    to back with no blanking and both ports always ready; prints ``FIGURE stall_cycles`` and
                    ``FIGURE tail_cycles``; gives the power activity
 ``merges``         U shapes, spirals, combs over many previous-line runs, diagonal-only contacts, a full-width
-                   run followed by a run at column 0
+                   run followed by a run at column 0, a line whose fifth run ends on the last pixel and is
+                   read back while its write is in flight, two combs whose members alternate between two
+                   roots in label order, a lamp with a brighter right half
 ``sources``        more than 32 sources with equal peaks and centroids off the half-pixel grid, sources at
                    the map corners, a 96-line saturated field (sum of line numbers above 2^23), adjacent
-                   sources, a dark flat glow, point-symmetric pairs, two candidates for sources 6 and 20
+                   sources, a dark flat glow beside black tiles, point-symmetric pairs, two candidates for
+                   sources 6 and 20, 32 glows over two tile rows with a veiling level that some rays cross
+                   within one unit of a sample from a code step
 ``overflow``       run overflow (stripes) right after a frame with 128 labels, with ``FIGURE tail_cycles``,
                    label overflow
 ``backpressure``   random and long ``tready`` stalls on each east port, dropped and skipped frames, a
                    descriptor backlog released every other cycle (each beat, status included, passes
-                   the skid register)
+                   the skid register), a frame dropped while its mask is being built
 ``malformed``      marker faults, early start of frame, beats before the first start of frame
-``short_frames``   32-line frames, a crop after a full frame, illegal ``lines`` writes (2016, 33,
-                   1568, 0 and 40)
+``short_frames``   32-line frames, a crop after a 64-line frame with a U in its second tile row, illegal
+                   ``lines`` writes (2016, 33, 1568, 0 and 40)
 ``ring``           configuration written in mid-frame, a second strobe 0 to 12 ``ring_clk`` cycles after a
                    first while its transfer is outstanding (six of them set up the next frame), a disabled
                    frame, status read back
 ``reset_core``     core reset alone in mid-frame, while packets go out, at five points of a status transfer
                    and in every ``clk`` cycle of the 13 ``ring_clk`` cycles after a strobe, at its minimum
-                   length, and a beat in the first cycle after
+                   length, and a beat in the first cycle after; one more core reset in test mode
+                   (``scan_mode`` high), which bypasses the release synchronizer
 ``reset_ring``     ring reset alone in mid-frame and in every ``clk`` cycle of the 13 ``ring_clk`` cycles
                    after a strobe, most of them with a strobe on the first or second edge after it
 ``reset_both``     both resets together at their minimum length from a random state and in every ``clk``
                    cycle of the 13 ``ring_clk`` cycles after a strobe
 ``parity``         different scenes in frames 0 and 2, blobs at the last and first pixels of consecutive
-                   frames, a frame cut after its first beat right after a complete frame
+                   frames, a frame cut after its first beat right after a complete frame and followed at
+                   once by the next start of frame, while a merge on the last line of the complete frame
+                   is still in the scan
 =================  ============================================================================================
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all twelve runs together,
+and draws mutants from the RTL that the runs must catch. The figures below
+come from the sign-off runs in ``build/verif/cov`` (design, bench and
+coverage) and ``build/verif/mut`` (design, bench and mutants).
+
+==================================  ===========================  ======
+measure                             result                       bar
+==================================  ===========================  ======
+lines                               100% (2,471 of 2,471)        90%
+branches                            100% (1,240 of 1,240)        90%
+mutants, all modules                27 of 30 caught              26
+mutants, control logic              16 of 20 caught              14
+==================================  ===========================  ======
+
+Three places are excluded from coverage in ``signoff/sakata_gfd.toml``,
+because no legal input reaches them at the specified sizes:
+
+=================  ===================================  ==========================================================
+module             code                                 reason
+=================  ===================================  ==========================================================
+``gfd_divider``    quotient saturation at 32767         A centroid is at most 16 x 1919 = 30,704. Neither sum
+                                                        saturates at 1920x1536, since a whole frame sums to
+                                                        2,829,680,640 in x and 2,263,449,600 in y, below 2^32 - 1.
+``gfd_drain``      default item of the phase case       From reset on the phase holds only its five named codes.
+``gfd_mask_port``  default item of the state case       From reset on the state holds only its five named codes.
+=================  ===================================  ==========================================================
+
+Seven mutants survive. The first six change nothing that a port shows under
+legal use, and the last needs a timing that no run arranges:
+
+* A bank of map set A also enabled for reads while the sampler reads set B.
+  The extra read is never selected.
+* One bit of the hold-off counter after a core reset. The hold-off becomes 29
+  cycles instead of 31, still longer than the three ``ring_clk`` edges it
+  covers.
+* The beat parity without its reset. It is loaded in every cycle from a
+  register that has a reset, so it is cleared one cycle into a reset, before
+  any beat can use it.
+* The overflow of the centroid divider held off, which is unreachable as
+  above.
+* A ghost table entry without its reset. Every sampler start clears it before
+  it is read.
+* The sampler's source count loaded in every cycle. The drain, which alone
+  changes it, never runs while the sampler does.
+* A drain item not cancelled when a newer frame completes. It matters only
+  when a frame completes while an item of the older frame's drain is in
+  flight.
 
 Reference model
 ---------------
@@ -157,10 +215,10 @@ Own checks
 
 Sign-off leaves a few targets to the project, and short scripts in
 ``scripts/checks/`` measure them. Each prints what it measured with its
-figures and, on a failure, a line with FAIL and a non-zero exit status. A
-missing or unreadable input, or one in an unexpected format, is a failure
-too. The OpenROAD scripts take their arguments on the command line like the
-others, because they restart themselves in ``openroad``.
+figures and ends with a PASS line, or prints a line with FAIL and exits with a
+non-zero status. A missing or unreadable input, or one in an unexpected
+format, is a failure too. The OpenROAD scripts take their arguments on the
+command line like the others, because they restart themselves in ``openroad``.
 
 ====================  ==================================================  ==============================  ========================================
 script                what it checks                                      limit                           input
@@ -171,32 +229,54 @@ script                what it checks                                      limit 
                       of reset on, in Icarus from an unknown start,
                       through a ring write of ``lines`` = 32 and one
                       frame with its packets
-``clock_tree.tcl``    insertion delay from the clock port to every sink   3.0 ns, skew 0.6 ns             database after clock tree synthesis,
-                      (SRAM ``A_CLK`` and ``B_CLK`` included, through                                     SDC, optional SPEF
-                      the clock gates) and skew, per clock, slow corner,
-                      propagated clocks
+``clock_tree.tcl``    insertion delay from the clock port to every sink   3.0 ns, skew 0.6 ns             routed database, functional SDC and the
+                      (SRAM ``A_CLK`` and ``B_CLK`` included, through                                     SPEF of the same layout, read without a
+                      the clock gates) and skew, per clock, slow corner,                                  warning (without a SPEF, estimated
+                      propagated clocks                                                                   parasitics of the placement)
 ``hold_share.tcl``    area of hold cells (``hold*`` instances and         under 10%                       database, optional extra name patterns
                       ``sg13g2_dlygate*`` cells) over standard-cell area
-                      without fill, decap and taps
-``grid_current.py``   DC current density of every supply wire segment     the technology LEF's            sign-off's ``ir/`` folder, database,
-                      (mA per um of width) and every via (mA per cut)     ``DCCURRENTDENSITY`` per layer  optional technology LEF
+                      without fill, decap, taps and antenna diodes
+``grid_current.py``   DC current density of every supply wire segment     the technology LEF's            sign-off's ``ir/`` folder, not older
+                      (mA per um of width) and every via (mA per cut)     ``DCCURRENTDENSITY`` per layer  than the database, the database and an
+                                                                                                          optional technology LEF
 ``outline.tcl``       die width and height, aspect, long side east-west,  aspect 1.4 to 1.6 and within    database, optional settings file and
-                      utilization against the floorplan settings          1% of the floorplan's,          frozen width and height
-                                                                          utilization not below the
+                      utilization of cells and macros (no fill or         1% of the floorplan's,          frozen width and height
+                      antenna diodes) against the floorplan settings      utilization not below the
                                                                           floorplan's
 ``scan_shift.sh``     flush of a random pattern through all nine chains   every bit out after exactly     netlist or database with scan, and the
-                      with ``scan_mode`` and ``scan_en`` high, in         the chain's length              stage log that lists the chains
-                      Verilator with cells from the Liberty functions
+                      (0 to 7 on ``clk``, 8 on ``ring_clk``) with         the chain's length              stage log that lists the chains
+                      ``scan_mode`` and ``scan_en`` high, in Verilator
+                      with cells from the Liberty functions
 ====================  ==================================================  ==============================  ========================================
 
-Typical calls, from the repository root::
+``make checks`` runs all six on the final layout, one after the other, and
+writes the output of each to ``build/checks/NAME.log``. It prints one PASS or
+FAIL line per check, runs every check even when an earlier one failed, and
+fails if any of them failed. A check counts as passed only when its script
+exits with 0 and its log ends with its PASS line, so a script that stops early
+never passes. The inputs are make variables:
 
-  scripts/checks/four_state.sh
-  scripts/checks/clock_tree.tcl build/flow/4_cts.odb flow/constraints/sakata_gfd_func.sdc
-  scripts/checks/hold_share.tcl build/flow/final.odb
-  scripts/checks/grid_current.py build/signoff/RUN/ir build/flow/final.odb
-  scripts/checks/outline.tcl build/flow/final.odb
-  scripts/checks/scan_shift.sh build/flow/final.odb build/flow/logs/5_global_place.log
+==================  ==========================================  ===========================================
+variable            default                                     read by
+==================  ==========================================  ===========================================
+``DESIGN_JSON``     ``design.json``                             ``four_state.sh``
+``FINAL_ODB``       ``build/flow/final.odb``                    clock tree, hold share, grid current, outline
+``FINAL_SPEF``      ``build/flow/final.spef``                   clock tree
+``FINAL_SDC``       ``flow/constraints/sakata_gfd_func.sdc``    clock tree
+``FINAL_NETLIST``   ``build/flow/final.v``                      scan flush
+``SCAN_CHAINS``     ``build/flow/logs/5_global_place.log``      scan flush
+``SIGNOFF_OUT``     ``build/signoff/sakata_gfd``                grid current, from its ``ir/`` folder
+``FROZEN_OUTLINE``  empty                                       outline, as ``WIDTH HEIGHT`` in um
+==================  ==========================================  ===========================================
+
+The grid current check needs sign-off's IR results of the same layout, from
+the full run or from ``--only ir``. Typical calls, from the repository root::
+
+  make checks                                   # after make final and make signoff
+  signoff run signoff/sakata_gfd.toml --only ir --out build/signoff/ir
+  make checks SIGNOFF_OUT=build/signoff/ir
+  make checks-selftest
+  scripts/checks/clock_tree.tcl build/flow/7_cts.odb flow/constraints/sakata_gfd_func.sdc
 
 Icarus cannot parse the RTL's named assignment patterns and concurrent
 assertions, so ``four_state.sh`` elaborates the RTL with Yosys (``read_slang``,
@@ -208,22 +288,51 @@ unknown, and the bench leaves ``pix_tdata``, ``pix_tuser`` and ``pix_tlast``
 unknown whenever ``pix_tvalid`` is low. The run takes about 35,000 cycles and
 15 s.
 
+``clock_tree.tcl`` walks each clock from its port through buffers, inverters
+and clock gates. A sink is any pin that the Liberty file marks as a register
+clock (flip-flops and the SRAMs' ``A_CLK`` and ``B_CLK``), because the LEF
+marks most clock pins as plain signals. The SPEF reader only warns about a
+node that it cannot place and drops the resistors and capacitors at it, which
+makes the tree look faster than it is, so any warning while reading the SPEF
+fails the check, and so does a net of the tree without parasitics. A net that
+has the name of an instance is read that way, because a subnode such as
+``clock_trunk_1:21`` is taken for a pin of the instance ``clock_trunk_1``. On a
+routed layout whose trunk nets had the names of their buffers, the reader gave
+over 1,000 such warnings on 9 nets and the check failed on them.
+
 ``grid_current.py`` reads the rows of each ``NET.current.csv`` (node layer
 and position for both ends in um, current in A). A row on one layer is judged
 against the width of the supply shape that holds it. PSM splits a via array
 into several rows, some of which end on the nearest node of the layer below,
 so the rows of one via are summed and divided by its cuts. Rows inside a
-standard cell's own supply pin are counted but not judged.
+standard cell's own supply pin are counted but not judged. TopMetal2 holds the
+block's supply pins, where the analysis places its sources, so its straps show
+no current. A grid that did not change between layouts would still match the
+current files of an older one, so files older than the database are refused.
 
 ``scan_shift.sh`` takes the chain lengths from the ``Scan chains`` table that
 the stitching step prints into its stage log. The clock gates have no
 function in the Liberty file, so ``scan_cells.v`` models them, and the SRAMs
 are empty shells because no chain passes through them.
 
-Each script was seen to fail on a bad input made in ``build/checks/bad/``: a
-copy of the RTL with the reset of the mask port's queue count removed
-(``mask_tvalid`` unknown four cycles after reset), a netlist with one scan
-input tied low (chain 2 corrupts its data), a database with three delay
-cells in front of an SRAM clock pin (skew 1.79 ns), one with 250 extra delay
-cells (16.7% hold share), one with its outline turned by 90 degrees, and
-current files scaled by 20,000 or with a wrong header.
+``make checks-selftest`` (``tests/checks_fail.sh``, about 15 s) runs every
+script on a small bad input and on a missing one, and expects each to fail
+with its own message. The layouts are built on the spot by
+``tests/cases/checks_layout/build.tcl``, and the OpenROAD checks and the grid
+current check must pass on its clean layout, so that the fault is what they
+caught.
+
+================  =======================================================  ===============================================
+check             bad input                                                expected failure
+================  =======================================================  ===============================================
+four-state        a stand-in top whose ``mask_tvalid`` flop has no reset   ``mask_tvalid`` unknown when the resets end
+clock tree        three delay cells in front of one of eight flops         skew 1.70 ns
+hold share        twelve delay cells beside nine other cells               26.9% of cell area
+grid current      10 mA in a 2 um Metal5 strap, a file with another        5.0 mA/um over 2.0, the header, an earlier
+                  header, a file older than the layout                     layout
+outline           the outline turned by 90 degrees                         aspect 0.667, long side north-south
+scan flush        a stand-in whose chain 2 inverts one bit, a table of     chain 2 corrupts its data, nine chains
+                  eight chains                                             expected
+every script      a missing input                                          cannot read
+``make checks``   every input missing                                      6 of 6 failed
+================  =======================================================  ===============================================

@@ -197,7 +197,10 @@ module sakata_gfd_tb;
   bit extra_format_error [MAX_FRAMES];
   int gap_permille [MAX_FRAMES];
   int extra_stop_beats [MAX_FRAMES];
+  int write_during [MAX_FRAMES];
   int outcome [MAX_FRAMES];
+  int dropped_source_beats [MAX_FRAMES];
+  int dropped_mask_beats [MAX_FRAMES];
   int stray_before [MAX_FRAMES];
   int stream_ready_upto = 0;
 
@@ -256,8 +259,11 @@ module sakata_gfd_tb;
       extra_format_error[f] = 1'b0;
       gap_permille[f] = 0;
       extra_stop_beats[f] = 0;
+      write_during[f] = f - 1;
       stray_before[f] = 0;
       outcome[f] = 0;
+      dropped_source_beats[f] = 0;
+      dropped_mask_beats[f] = 0;
       record_of[f] = -1;
       if (truncate_lines[f] == 0 && held[0]) begin
         record_of[f] = records;
@@ -536,6 +542,10 @@ module sakata_gfd_tb;
     end
     length = done_length[done_head % 4];
     last_mask_cycle = done_cycle[done_head % 4];
+    if (dropped) begin
+      dropped_source_beats[current_scene] = desc_count;
+      dropped_mask_beats[current_scene] = length;
+    end
     if (last_mask_cycle >= status_cycle)
       fail($sformatf("%s: status beat in cycle %0d, not after the last mask beat in %0d", where, status_cycle,
                      last_mask_cycle));
@@ -1008,7 +1018,8 @@ module sakata_gfd_tb;
     end
   endtask
 
-  // each frame's configuration is written while the previous one streams
+  // each frame's configuration is written while the previous one streams,
+  // or while an earlier one that the plan names in write_during
   task automatic stream(input int first, input int last, input bit write_first);
     if (write_first) begin
       ring_write(scene_config(first));
@@ -1020,7 +1031,7 @@ module sakata_gfd_tb;
       send_frames(first, last);
       begin
         for (int f = first + 1; f <= last; f++) begin
-          while (pixels.started_frame < f - 1) @(negedge clk);
+          while (pixels.started_frame < write_during[f]) @(negedge clk);
           ring_write(scene_config(f));
           wait_arrival(14);
           stream_ready_upto = f;
@@ -1188,8 +1199,11 @@ module sakata_gfd_tb;
   task automatic plan_parity();
     initial_reset();
 
-    // frame 4 ends after its first beat, while frame 3's last runs are in flight
+    // Frame 4 ends after its first beat and frame 5 starts right behind it,
+    // so frame 4 is cut while frame 3's last runs are still in the scan.
+    // Frames 3 to 5 share one configuration, so frame 5's is written early.
     extra_stop_beats[4] = 1 - 960;
+    write_during[5] = 3;
     stream(0, pixels.frame_count - 1, 1'b1);
     check_status();
   endtask
@@ -1253,11 +1267,12 @@ module sakata_gfd_tb;
     allow[3] = ALLOW_DROP | ALLOW_SKIP;
     allow[4] = ALLOW_DROP | ALLOW_SKIP;
     allow[6] = ALLOW_DROP;
+    allow[10] = ALLOW_DROP;
 
     // random tready on both ports for 32 sources
     ready_mode = '{READY_RANDOM, READY_RANDOM};
     fork
-      stream(0, 9, 1'b1);
+      stream(0, 11, 1'b1);
       begin
         // tready only in the first, or only in the second, cycle of each beat
         ready_from(1, READY_ON_OFFER, READY_AFTER_OFFER);
@@ -1281,11 +1296,24 @@ module sakata_gfd_tb;
 
         // long random bursts on one port, every other cycle on the other
         ready_from(9, READY_BURSTY, READY_ALTERNATE);
+
+        // The descriptor port is held for 15,200 cycles after frame 10 ends,
+        // which stalls its sampler, so that frame 11 completes while frame
+        // 10's mask is being built. That window is only about 400 cycles
+        // wide, so the plan checks that frame 10 was dropped with all its
+        // source beats sent and a mask packet of one beat.
+        ready_from(10, READY_ALWAYS, READY_OFF);
+        repeat (15200) @(negedge clk);
+        ready_mode[1] = READY_ALWAYS;
       end
     join
     wait_idle(400000);
     if (outcome[3] != OUTCOME_SKIPPED && outcome[4] != OUTCOME_SKIPPED)
       fail("descriptor port held across two frame ends, but no frame was skipped");
+    if (outcome[10] != OUTCOME_DROPPED || dropped_mask_beats[10] != 1
+        || dropped_source_beats[10] != int'(expect_mem[record_base[record_of[10]]]) - 2)
+      fail($sformatf("bench plan: frame 10 not dropped in its mask build (outcome %0d, %0d source beats, %0d mask beats)",
+                     outcome[10], dropped_source_beats[10], dropped_mask_beats[10]));
     ready_mode = '{READY_ALWAYS, READY_ALWAYS};
     check_status();
   endtask
@@ -1380,6 +1408,15 @@ module sakata_gfd_tb;
       wait_pix_ready();
     end
     check_status();
+
+    // A core reset in test mode, where the pin releases the flops without the
+    // synchronizer. The core must still fetch its configuration and raise
+    // pix_tready in time.
+    scan_mode = 1'b1;
+    core_reset();
+    offer_after_reset();
+    wait_pix_ready();
+    scan_mode = 1'b0;
   endtask
 
   task automatic plan_reset_ring();
