@@ -382,13 +382,14 @@ a scan flip-flop. The SRAMs' BIST ports are tied inactive and ``A_DLY`` and
 Floorplan
 ---------
 
-The die is a rectangle of about 1.5:1 with its long side east-west. Its size
-follows from the scan-mapped synthesis at 53% utilization, counting standard
-cells and macros over the core. At 64 labels the cells take 1.214 mm2 with
+The die is a rectangle of 1.5:1 with its long side east-west. Its size
+follows from the scan-mapped netlist at 53% utilization, counting standard
+cells and macros over the core. At 64 labels the cells take 1.260 mm2 with
 scan flip-flops and the 15 SRAMs 1.104 mm2, so the core needs
-2.318 / 0.53 = 4.37 mm2, which at 1.5:1 is 2567 x 1701 um. With a 10 um margin
-on each side the die is 2588 x 1724 um. The outline is fixed at
-RTL freeze.
+2.364 / 0.53 = 4.46 mm2, which at 1.5:1 is 2594 x 1720 um. With margins of
+10.08 um east and west and 11.34 um north and south (whole sites and rows),
+the die is 2614.08 x 1742.58 um. This outline is frozen with the RTL. The
+earlier estimate of 1.214 mm2 of cells gave 2588 x 1724 um.
 
 All SRAM pins are on one long edge on Metal2, so the macros sit in unrotated
 rows (R0 or MX) with their pins facing a logic band:
@@ -408,7 +409,9 @@ band C, north edge                   register ring
 ======================  ===========  ======================================  ========
 
 R2 and R3, and R4 and R5, stand back to back, which leaves no vertical track
-across them. Two aligned channels of 50 um (at x = 667 um and x = 1571 um) run
+across them. A seam of 2 um separates the two rows of a stack, because the
+SRAMs' Metal4 supply pins run to their edges, and touching macros joined VDD
+to VSS there. Two aligned channels of 50 um (at x = 667 um and x = 1571 um) run
 through both stacks and carry the wiring between the bands, besides the 60 um
 channel along the west edge. Each macro has a 10 um halo, and soft blockages
 keep the channels for wiring.
@@ -416,9 +419,18 @@ keep the channels for wiring.
 Clock tree
 ----------
 
-The clock enters at the south-west corner. A buffered trunk with a
-non-default rule runs to the die centre, and an H-tree splits it over the
-three bands. The budget at the slow corner is 3.0 ns of insertion (about
+The clock enters at the south-west corner. A trunk of five 16x buffers on
+a double-width rule runs east along the foot of band A and north up channel 2
+to the seam of R2 and R3. There one driver feeds each band: band A just
+below R2, band B just above R3, and band C through a repeater below R4. Each
+band's flip-flops, clock gates and SRAM clock pins (by the band that their
+pins face) hang on their own driver, so that no branch below it crosses a
+macro stack. A single tree over the die crossed the R2/R3 stack with its
+upper branches, and the routed detours skewed it by over 1 ns. The tree
+builder balances each band's registers against its clock gates and SRAMs.
+Every clock gate is copied for each group of at most 12 of its flip-flops
+and placed at the group's centre, because a gate ahead of a deep subtree made
+the builder delay every ungated register by the subtree's depth. The budget at the slow corner is 3.0 ns of insertion (about
 1.0 ns trunk, 0.8 ns distribution, 0.7 ns leaf levels at IHP's fanout limit
 of 8) and 0.6 ns of skew. SRAM clock pins are balanced with the flip-flops
 with no deliberate offset, because an offset would spend half the skew limit.

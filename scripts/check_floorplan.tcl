@@ -24,6 +24,7 @@ set signal_layer_range {Metal2 Metal5}
 set supply_pin_layer TopMetal2
 set min_halo 5.0
 set min_channel 40.0
+set min_seam 1.0
 set stacks {{R2 R3} {R4 R5}}
 set planned_rows {
   R1 MX {u_labeler.u_run_mem.u_macro u_labeler.u_acc_mem_0.u_macro u_labeler.u_acc_mem_1.u_macro}
@@ -252,6 +253,33 @@ foreach stack $stacks {
   }
   verdict [expr {[llength $channels] > 0}] \
     "channels of $min_channel um or more through [join $stack /] ([expr {[llength $channels] ? [join $channels {, }] : {none}}])"
+}
+
+# Seams: the SRAMs' Metal4 supply pins run to their edges, so back-to-back rows must not touch
+foreach stack $stacks {
+  lassign $stack lower upper
+  set gap {}
+  foreach {row orient names} $planned_rows {
+    if {$row ne $lower} continue
+    foreach name $names {
+      set low [$block findInst $name]
+      if {$low eq "NULL"} continue
+      foreach {other_row other_orient other_names} $planned_rows {
+        if {$other_row ne $upper} continue
+        foreach other_name $other_names {
+          set high [$block findInst $other_name]
+          if {$high eq "NULL"} continue
+          set lbox [$low getBBox]
+          set hbox [$high getBBox]
+          if {[$hbox xMin] >= [$lbox xMax] || [$lbox xMin] >= [$hbox xMax]} continue
+          set distance [um [expr {[$hbox yMin] - [$lbox yMax]}]]
+          if {$gap eq "" || $distance < $gap} { set gap $distance }
+        }
+      }
+    }
+  }
+  verdict [expr {$gap ne "" && $gap >= $min_seam}] \
+    "seam of $min_seam um or more between [join $stack { and }] ([expr {$gap eq "" ? "no facing macros" : [format "%.2f um" $gap]}])"
 }
 
 # Keep-outs

@@ -35,21 +35,21 @@ proc sink_spread {sinks} {
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-# The macro rows, merged where they stand back to back
+# The macro rows, merged where they stand back to back across their seam
 set stacks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend stacks [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
 }
 set merged {}
 foreach span [lsort -integer -index 0 $stacks] {
-  if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+  if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1] + round(2 * $macro_halo * $dbu)} {
     lset merged end 1 [expr {max([lindex $span 1], [lindex $merged end 1])}]
   } else {
     lappend merged $span
   }
 }
 set stacks $merged
-proc split_sinks {sinks} {
+proc split_sinks {sinks size} {
   foreach stack $::stacks {
     lassign $stack y0 y1
     set below {}
@@ -58,10 +58,10 @@ proc split_sinks {sinks} {
       if {[lindex [$iterm getAvgXY] 2] < $y0} { lappend below $iterm } else { lappend above $iterm }
     }
     if {[llength $below] && [llength $above]} {
-      return [concat [split_sinks $below] [split_sinks $above]]
+      return [concat [split_sinks $below $size] [split_sinks $above $size]]
     }
   }
-  if {[llength $sinks] <= $::gate_group_size} {
+  if {[llength $sinks] <= $size} {
     return [list $sinks]
   }
   lassign [sink_spread $sinks] dx dy
@@ -69,7 +69,7 @@ proc split_sinks {sinks} {
   set keyed [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
   set ordered [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 0}]
   set half [expr {[llength $ordered] / 2}]
-  return [concat [split_sinks [lrange $ordered 0 $half-1]] [split_sinks [lrange $ordered $half end]]]
+  return [concat [split_sinks [lrange $ordered 0 $half-1] $size] [split_sinks [lrange $ordered $half end] $size]]
 }
 proc place_at_centre {inst sinks} {
   set sum_x 0
@@ -95,7 +95,7 @@ foreach gate $original_gates {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
   if {![llength $sinks]} continue
-  set groups [split_sinks $sinks]
+  set groups [split_sinks $sinks $gate_group_size]
   place_at_centre $gate [lindex $groups 0]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$gate_copies"]
@@ -260,6 +260,37 @@ connect_supplies
 detailed_placement
 elapsed clock_tree_synthesis
 
+# Clock fanout
+# The builder left the ring clock's register root driving 32 leaf buffers, against the fanout
+# limit of 8 that the Liberty sets. Such a driver gets a copy of itself for every 8 of its loads.
+set fanout_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $tree_cluster_size} continue
+  foreach group [split_sinks $loads $tree_cluster_size] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_fanout_$fanout_copies"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_fanout_$fanout_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $net
+    [$copy getFirstOutput] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $group
+    incr fanout_copies
+  }
+}
+puts "Clock fanout copies: $fanout_copies"
+connect_supplies
+detailed_placement
+
 # Constraints against the built tree
 # Port delays count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -281,7 +312,7 @@ detailed_placement
 elapsed repair_design
 
 # Setup
-repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
 connect_supplies
 detailed_placement
 elapsed repair_timing_setup

@@ -47,6 +47,21 @@ foreach corner {slow fast} {
     report_checks -path_delay $side -scenes $corner -format slack_only -digits 3 >> $reports/9_summary.rpt
   }
 }
+# SRAM input hold, each corner: the delay cells and hold repair must cover the macros' input hold
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend sram_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+file delete $reports/9_sram_hold.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -to [get_pins $sram_inputs] -group_path_count 10 -format end \
+    -digits 3 >> $reports/9_sram_hold.rpt
+}
 report_clock_skew -digits 3 > $reports/9_clock.rpt
 report_clock_latency -digits 3 >> $reports/9_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_electrical.rpt

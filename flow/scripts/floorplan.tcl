@@ -161,7 +161,7 @@ set rows_height 0.0
 dict for {row insts} $row_macros {
   set rows_height [expr {$rows_height + [row_height $insts]}]
 }
-set free_height [expr {$core_h - $rows_height}]
+set free_height [expr {$core_h - $rows_height - 2 * $macro_seam}]
 set total_area [expr {[dict get $band_area A] + [dict get $band_area B] + [dict get $band_area C]}]
 set band_c [expr {max($min_band_height, $free_height * [dict get $band_area C] / $total_area)}]
 set band_a [expr {($free_height - $band_c) * [dict get $band_area A] / ([dict get $band_area A] + [dict get $band_area B])}]
@@ -176,15 +176,15 @@ foreach band {A B C} height [list $band_a $band_b $band_c] {
   puts [format "  %s  %8.0f um2 of cells, %6.1f um high" $band [dict get $band_area $band] $height]
 }
 
-# Row positions: R1 on the core's south edge, then band A, R2 and R3 back to back, band B,
-# R4 and R5 back to back, band C.
+# Row positions: R1 on the core's south edge, then band A, R2 and R3 back to back with a seam,
+# band B, R4 and R5 back to back with a seam, band C.
 set heights {}
 dict for {row insts} $row_macros { dict set heights $row [row_height $insts] }
 dict set row_y R1 $core_y0
 dict set row_y R2 [expr {$core_y0 + [dict get $heights R1] + $band_a}]
-dict set row_y R3 [expr {[dict get $row_y R2] + [dict get $heights R2]}]
+dict set row_y R3 [expr {[dict get $row_y R2] + [dict get $heights R2] + $macro_seam}]
 dict set row_y R4 [expr {[dict get $row_y R3] + [dict get $heights R3] + $band_b}]
-dict set row_y R5 [expr {[dict get $row_y R4] + [dict get $heights R4]}]
+dict set row_y R5 [expr {[dict get $row_y R4] + [dict get $heights R4] + $macro_seam}]
 
 # Channel columns: the channel row is laid out eastwards from the west channel
 set west_start [snap [expr {$core_x0 + $west_channel}] $site_w]

@@ -8,6 +8,8 @@ set core_margin_y 11.34
 set west_channel 60.0
 set macro_gap 20.16
 set macro_halo 10.08
+# The SRAMs' Metal4 supply pins run to their edges, and back to back they touched (VDD to VSS).
+set macro_seam 2.0
 set min_band_height 60.0
 
 # Macro rows, south to north, each macro found by its instance name and listed west to east.
@@ -95,9 +97,12 @@ set gate_group_size 12
 set tree_buffer_distance 400
 
 # Repair after the tree
-# Hold is repaired 20 ps beyond the constraint's 40 ps, and data transition towards the 0.75 ns of
-# the ECO revision, so that the ECO has little left to do.
-set hold_margin 0.02
+# Hold is repaired 50 ps beyond the constraint's 40 ps (20 ps left slow-corner hold misses of
+# 0.32 ns at sign-off), and data transition towards the 0.75 ns of the ECO revision.
+set hold_margin 0.05
+# Sign-off extracts the slow corner at maximum RC, the flow at nominal: the first full sign-off
+# read the worst setup path 0.51 ns worse than the flow's own extraction, and hold 0.16 ns worse.
+set setup_margin 0.25
 set data_transition 1.2
 set eco_data_transition 0.75
 set sram_delay_cell sg13g2_dlygate4sd3_1

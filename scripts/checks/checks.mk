@@ -14,8 +14,8 @@ SCAN_CHAINS ?= build/flow/logs/5_global_place.log
 SIGNOFF_OUT ?= build/signoff/sakata_gfd
 CHECKS_OUT ?= build/checks
 
-# Frozen die size in um, "WIDTH HEIGHT", once the outline is frozen
-FROZEN_OUTLINE ?=
+# Die size in um, "WIDTH HEIGHT", frozen with the RTL
+FROZEN_OUTLINE ?= 2614.08 1742.58
 
 # Check runner
 # Every check runs even when an earlier one failed. A check passes only when its script exits
