@@ -40,22 +40,25 @@ set stacks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend stacks [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
 }
+# Each stack keeps its seam, the top of its lower row. Flops between a stack's foot and its seam
+# stand beside a shorter lower row and open onto the band below, so groups split at the seam.
+# Split at the foot, one gate copy served flops on both sides of R3 and its clock net crossed it.
 set merged {}
 foreach span [lsort -integer -index 0 $stacks] {
   if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1] + round(2 * $macro_halo * $dbu)} {
     lset merged end 1 [expr {max([lindex $span 1], [lindex $merged end 1])}]
   } else {
-    lappend merged $span
+    lappend merged [list {*}$span [lindex $span 1]]
   }
 }
 set stacks $merged
 proc split_sinks {sinks size} {
   foreach stack $::stacks {
-    lassign $stack y0 y1
+    lassign $stack y0 y1 seam
     set below {}
     set above {}
     foreach iterm $sinks {
-      if {[lindex [$iterm getAvgXY] 2] < $y0} { lappend below $iterm } else { lappend above $iterm }
+      if {[lindex [$iterm getAvgXY] 2] < $seam} { lappend below $iterm } else { lappend above $iterm }
     }
     if {[llength $below] && [llength $above]} {
       return [concat [split_sinks $below $size] [split_sinks $above $size]]
