@@ -374,7 +374,9 @@ module gfd_front
   } column_t;
 
   column_t     column_sum;
-  column_t     column_ring [RING];
+  // Packed, so that synthesis maps the ring to flops of its own names rather than widening it as
+  // a memory, which left sign-off's RTL comparison unable to pair them.
+  column_t [RING-1:0] column_ring;
   column_t     column_base;
   column_t     column_total;
   logic [21:0] column_low;

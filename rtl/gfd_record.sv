@@ -249,6 +249,8 @@ module gfd_record
   assign forward_4 = !fresh_4 && valid_5 && address_5 == address_4;
 
   for (genvar k = 0; k < LOW_GROUPS; k++) begin : g_low_select
+    // Not a state machine: recoded as one, a copy lost its keep and was merged into another.
+    (* fsm_encoding = "none" *)
     logic [4:0] source;
     logic       forward;
 

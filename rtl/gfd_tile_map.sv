@@ -269,6 +269,9 @@ module gfd_tile_map (
     logic [7:0]       select;
     logic [7:0][15:0] masked;
 
+    // The corners' selects are equal bit for bit under a permutation, so synthesis would merge
+    // them, and the RTL comparison could then not pair them.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         select <= '0;
