@@ -70,7 +70,7 @@ global_route -start_incremental
 # The extracted layout read 699 slews over the 1.2 ns limit (up to 2.2 ns) where the global routes
 # had left 30, so this pass repairs towards the ECO revision's tighter limit.
 set_max_transition $eco_data_transition [current_design]
-repair_design -cap_margin $repair_cap_margin -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization
 set_max_transition $data_transition [current_design]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization

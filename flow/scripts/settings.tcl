@@ -97,16 +97,14 @@ set gate_group_size 12
 set tree_buffer_distance 400
 
 # Repair after the tree
-# Hold is repaired 80 ps beyond the constraint's 40 ps (20 ps left slow-corner misses of 0.32 ns
-# at sign-off, and 50 ps an SRAM input 26 ps short at the fast corner), and data transition
-# towards the 0.75 ns of the ECO revision.
-set hold_margin 0.08
+# Hold is repaired 50 ps beyond the constraint's 40 ps (20 ps left slow-corner misses of 0.32 ns
+# at sign-off), and data transition towards the 0.75 ns of the ECO revision. A margin of 80 ps
+# added hold buffers on setup-critical paths and cost 0.4 ns of setup.
+set hold_margin 0.05
 # Sign-off extracts the slow corner at maximum RC, the flow at nominal: the first full sign-off
 # read the worst setup path 0.51 ns worse than the flow's own extraction, and hold 0.16 ns worse.
 set setup_margin 0.25
 set data_transition 1.2
 set eco_data_transition 0.75
-# SRAM read-data nets came out of routing with up to 96 fF against the macros' 64 fF.
-set repair_cap_margin 30
 set sram_delay_cell sg13g2_dlygate4sd3_1
 set repair_max_utilization 75
