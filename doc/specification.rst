@@ -15,6 +15,11 @@ document. This document says how the results are computed, exactly enough for
 the reference model (``model/``) to give the same bits as the RTL, and how the
 block is built.
 
+The RTL is frozen at commit 37531a0, after the first full layouts and
+sign-off runs, with the die outline of the floorplan section. A change to
+``rtl/`` from here on needs a reason from a report, a review finding or a
+failing test.
+
 Frame timing
 ------------
 

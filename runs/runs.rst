@@ -3,7 +3,9 @@ Sakata-GFD runs
 
 Each row is a run of the flow that decided something. WNS and TNS are setup at
 the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty; before
-the clock tree they are with ideal clocks. Area is standard cells with scan
+the clock tree they are with ideal clocks. Hold is the worst of the three
+corners. From r04 on, the figures are sign-off's own, from its extraction of
+the GDS run, and DRC counts its markers. Area is standard cells with scan
 flops, macros aside. A run record with the tool's own lines, the cause and the
 fix stands beside this table for each row.
 
@@ -13,5 +15,7 @@ run  RTL and flow                stage      WNS ns  TNS ns  hold ns  overflow  D
 r01  LABELS 128, commit 605ef89  synthesis  n/a     n/a     n/a      n/a       n/a      1,033,189  r01_trial_synthesis.rst
 r02  LABELS 128                  placement  -1.48   -1,059  not run  951       not run  1,314,000  r02_first_placement.rst
 r03  LABELS 64, commit bf6db4e   placement  +0.008  0       not run  0         not run  1,213,841  r03_channels_and_buffering.rst
+r04  RTL 2c59eb9, see record     GDS        -1.258  -52.49  -0.319   0         8        1,637,800  r04_first_full_signoff.rst
+r05  RTL 2c59eb9, flow 131b1af  GDS        -0.992  -29.46  -0.026   0         0        1,686,385  r05_banded_tree_and_seams.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
