@@ -6,8 +6,10 @@ the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty; before
 the clock tree they are with ideal clocks. Hold is the worst of the three
 corners. From r04 on, the figures are sign-off's own, from its extraction of
 the GDS run, and DRC counts its markers. Area is standard cells with scan
-flops, macros aside. A run record with the tool's own lines, the cause and the
-fix stands beside this table for each row.
+flops, macros aside: up to r03 the flow's figure, from r04 on sign-off's cell
+area, and for r06, whose sign-off was stopped, the outline check's (no fill
+or diodes). A run record with the tool's own lines, the cause and the fix
+stands beside this table for each row.
 
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 run  RTL and flow                stage      WNS ns  TNS ns  hold ns  overflow  DRC      area um2   record
@@ -16,6 +18,7 @@ r01  LABELS 128, commit 605ef89  synthesis  n/a     n/a     n/a      n/a       n
 r02  LABELS 128                  placement  -1.48   -1,059  not run  951       not run  1,314,000  r02_first_placement.rst
 r03  LABELS 64, commit bf6db4e   placement  +0.008  0       not run  0         not run  1,213,841  r03_channels_and_buffering.rst
 r04  RTL 2c59eb9, see record     GDS        -1.258  -52.49  -0.319   0         8        1,637,800  r04_first_full_signoff.rst
-r05  RTL 2c59eb9, flow 131b1af  GDS        -0.992  -29.46  -0.026   0         0        1,686,385  r05_banded_tree_and_seams.rst
+r05  RTL 2c59eb9, flow 131b1af   GDS        -0.992  -29.46  -0.026   0         0        1,686,385  r05_banded_tree_and_seams.rst
+r06  RTL 2c59eb9, flow ee21387   GDS        -1.393  -30.67  -0.016   0         not run  1,678,039  r06_seam_split_and_margins.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
