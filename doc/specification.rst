@@ -389,12 +389,13 @@ Floorplan
 
 The die is a rectangle of 1.5:1 with its long side east-west. Its size
 follows from the scan-mapped netlist at 53% utilization, counting standard
-cells and macros over the core. At 64 labels the cells take 1.260 mm2 with
+cells and macros over the core. At 64 labels the cells take 1.262 mm2 with
 scan flip-flops and the 15 SRAMs 1.104 mm2, so the core needs
-2.364 / 0.53 = 4.46 mm2, which at 1.5:1 is 2594 x 1720 um. With margins of
+2.366 / 0.53 = 4.46 mm2, which at 1.5:1 is 2595 x 1720 um. With margins of
 10.08 um east and west and 11.34 um north and south (whole sites and rows),
-the die is 2614.08 x 1742.58 um. This outline is frozen with the RTL. The
-earlier estimate of 1.214 mm2 of cells gave 2588 x 1724 um.
+the die is 2615.04 x 1742.58 um. This outline is frozen with the RTL. The
+earlier estimate of 1.214 mm2 of cells gave 2588 x 1724 um, and the RTL before
+its last change 2614.08 x 1742.58 um.
 
 All SRAM pins are on one long edge on Metal2, so the macros sit in unrotated
 rows (R0 or MX) with their pins facing a logic band:

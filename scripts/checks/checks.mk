@@ -15,7 +15,7 @@ SIGNOFF_OUT ?= build/signoff/sakata_gfd
 CHECKS_OUT ?= build/checks
 
 # Die size in um, "WIDTH HEIGHT", frozen with the RTL
-FROZEN_OUTLINE ?= 2614.08 1742.58
+FROZEN_OUTLINE ?= 2615.04 1742.58
 
 # Check runner
 # Every check runs even when an earlier one failed. A check passes only when its script exits
