@@ -20,5 +20,6 @@ r03  LABELS 64, commit bf6db4e   placement  +0.008  0       not run  0         n
 r04  RTL 2c59eb9, see record     GDS        -1.258  -52.49  -0.319   0         8        1,637,800  r04_first_full_signoff.rst
 r05  RTL 2c59eb9, flow 131b1af   GDS        -0.992  -29.46  -0.026   0         0        1,686,385  r05_banded_tree_and_seams.rst
 r06  RTL 2c59eb9, flow ee21387   GDS        -1.393  -30.67  -0.016   0         not run  1,678,039  r06_seam_split_and_margins.rst
+r07  RTL 37531a0, flow bd583b0   GDS        -1.343  -29.50  -0.037   0         not run  1,677,115  r07_frozen_rtl.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
