@@ -33,7 +33,10 @@ clocks       clock-pin slew at the typical corner 187 ps against 150 ps at 3 of 
 
 Sign-off's figures: mean clock arrival 2.801 ns at the slow corner, clock
 skew 0.762 ns, IR drop 0.22% (2.6 mV), power 80.9 mW, 85,088 placed cells of
-which 52,108 logic cells, 12,706 registers.
+which 52,108 logic cells, 12,706 registers. A second run of the timing,
+electrical, power and layout-size checks with ``--record`` wrote these
+figures to ``runs/signoff.csv``. The endpoint and exception counts there are
+still r05's.
 
 Timing
 ------
