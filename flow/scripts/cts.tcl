@@ -455,15 +455,10 @@ connect_supplies
 detailed_placement
 elapsed repair_design
 
-# Setup
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
-connect_supplies
-detailed_placement
-elapsed repair_timing_setup
-
 # Delay cells at the SRAM inputs
 # The macros need about 1.0 ns of input hold at the slow corner, so every driven input gets one
-# delay cell beside its pin before hold repair adds what is still missing.
+# delay cell beside its pin before hold repair adds what is still missing. They go in ahead of setup
+# repair, so that it sees them.
 set delay_cells 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -486,6 +481,13 @@ puts "SRAM input delay cells: $delay_cells"
 connect_supplies
 detailed_placement
 elapsed sram_delay_cells
+
+# Setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization \
+  -sequence unbuffer,sizeup,swap,clone,split
+connect_supplies
+detailed_placement
+elapsed repair_timing_setup
 
 # Hold at both corners, with margin over the constraint's uncertainty
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization

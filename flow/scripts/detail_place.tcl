@@ -69,8 +69,10 @@ detailed_placement
 elapsed detailed_placement
 
 # Setup repair on every violating endpoint, so that the tree starts from placement-level timing
+# Without rebuffering: it strung 21 buffers of one load each in a row on a side path of the
+# ray fit, and after the tree such a chain of 27 set the worst path (-0.173 ns).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
 connect_supplies
 elapsed repair_timing
 detailed_placement

@@ -77,7 +77,8 @@ est::set_parasitics_src placement
 set_max_transition $eco_data_transition [current_design]
 repair_design -max_utilization $repair_max_utilization
 set_max_transition $data_transition [current_design]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization \
+  -sequence unbuffer,sizeup,swap,clone,split
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 connect_supplies
 detailed_placement
