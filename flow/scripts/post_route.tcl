@@ -13,6 +13,8 @@ connect_supplies
 set block [ord::get_db_block]
 set reports $flow_out/reports
 source flow/scripts/route_layers.tcl
+source flow/scripts/electrical.tcl
+set electrical_buffer sg13g2_buf_4
 
 # What repair left untouched keeps its place and its wires. Every other cell is new,
 # resized or moved, and every net whose pins changed (buffers added or removed, pins swapped) or
@@ -77,6 +79,9 @@ set before [cell_states]
 set pins_before [net_pins]
 remove_fillers
 est::set_parasitics_src placement
+# Nets over a limit on the extraction are buffered before repair_design, which would estimate
+# them again from their placement.
+puts "electrical buffers: [buffer_electrical $electrical_buffer post_route_electrical]"
 set_max_transition $eco_data_transition [current_design]
 repair_design -max_utilization $repair_max_utilization
 set_max_transition $data_transition [current_design]

@@ -1,0 +1,82 @@
+# Buffers for nets that are still over a slew or capacitance limit after repair_design
+
+# repair_design judges a net by its placement estimate, which misses a detour around a macro row:
+# a two-pin net across R3 read 2.00 ns routed. Each net still over a limit on the parasitics now
+# loaded gets one buffer, beside its driver when the driver pin is over (all loads move to the
+# buffer), else halfway to the loads that are over.
+proc pin_xy {pin} {
+  return [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+}
+
+proc buffer_electrical {buffer_cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set over [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    } elseif {[get_ports -quiet $name] ne ""} {
+      dict lappend over [[[sta::sta_to_db_port [get_ports $name]] getNet] getName] {}
+    }
+  }
+
+  set inserted 0
+  dict for {name pins} $over {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      puts "no buffer on clock net $name"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] + [llength $port] != 1} {
+      puts "no buffer on $name: [llength $driver] driving pins, [llength $port] input ports"
+      continue
+    }
+    set buffer_name ${prefix}_$::electrical_buffers
+    set net_name ${prefix}_net_$::electrical_buffers
+
+    # An output port that is over takes the buffer halfway from its driver, with every load.
+    if {[lsearch -exact $pins {}] >= 0 && [llength $driver]} {
+      set box [$db_net getTermBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+        -buffer_name $buffer_name -net_name $net_name
+      incr ::electrical_buffers
+      incr inserted
+      continue
+    }
+
+    if {[llength $port]} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set box [[sta::sta_to_db_port $port] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } elseif {[lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name $driver]] >= 0} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lassign [pin_xy $driver] x y
+    } else {
+      set loads [lsearch -all -inline -not -exact $pins {}]
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [pin_xy $load] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      lassign [pin_xy $driver] x y
+      set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
+      set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name $buffer_name -net_name $net_name
+    incr ::electrical_buffers
+    incr inserted
+  }
+  return $inserted
+}
+set ::electrical_buffers 0
