@@ -40,11 +40,13 @@ INPUTS_4_pdn := $(FLOW_OUT)/3_scan.odb flow/scripts/pdn.tcl $(COMMON_TCL)
 INPUTS_5_global_place := $(FLOW_OUT)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
   $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_6_detail_place := $(FLOW_OUT)/5_global_place.odb flow/scripts/detail_place.tcl $(FUNC_SDC) $(COMMON_TCL)
-INPUTS_7_cts := $(FLOW_OUT)/6_detail_place.odb flow/scripts/cts.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_7_cts := $(FLOW_OUT)/6_detail_place.odb flow/scripts/cts.tcl flow/scripts/useful_skew.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_8_route := $(FLOW_OUT)/7_cts.odb flow/scripts/route.tcl flow/scripts/route_layers.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_9_post_route := $(FLOW_OUT)/8_route.odb flow/scripts/post_route.tcl flow/scripts/extract.tcl \
-  flow/scripts/route_layers.tcl $(FUNC_SDC) $(COMMON_TCL)
-INPUTS_9_final := $(FLOW_OUT)/9_post_route.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
+  flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_9_post_route_2 := $(FLOW_OUT)/9_post_route.odb flow/scripts/post_route.tcl flow/scripts/extract.tcl \
+  flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_9_final := $(FLOW_OUT)/9_post_route_2.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
 SETTINGS := NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
@@ -58,7 +60,7 @@ global-place: $(FLOW_OUT)/5_global_place.odb
 place: $(FLOW_OUT)/6_detail_place.odb
 cts: $(FLOW_OUT)/7_cts.odb
 route: $(FLOW_OUT)/8_route.odb
-post-route: $(FLOW_OUT)/9_post_route.odb
+post-route: $(FLOW_OUT)/9_post_route_2.odb
 final: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/stamps/%.md5: FORCE
@@ -76,7 +78,8 @@ $(FLOW_OUT)/stamps/6_detail_place.md5: $(FLOW_OUT)/5_global_place.odb
 $(FLOW_OUT)/stamps/7_cts.md5: $(FLOW_OUT)/6_detail_place.odb
 $(FLOW_OUT)/stamps/8_route.md5: $(FLOW_OUT)/7_cts.odb
 $(FLOW_OUT)/stamps/9_post_route.md5: $(FLOW_OUT)/8_route.odb
-$(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_post_route.odb
+$(FLOW_OUT)/stamps/9_post_route_2.md5: $(FLOW_OUT)/9_post_route.odb
+$(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_post_route_2.odb
 
 # Stage 1, synthesis by ORFS
 $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
@@ -93,7 +96,7 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
 
 # Stages 2 to 9 in OpenROAD
 RUN_STAGE = @mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports; start=$$(date +%s); \
-  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/$(2) > $(FLOW_OUT)/logs/$(1).log 2>&1 \
+  $(3) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/$(2) > $(FLOW_OUT)/logs/$(1).log 2>&1 \
   || { tail -20 $(FLOW_OUT)/logs/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_OUT)/logs/$(1).time
 
@@ -120,6 +123,9 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/stamps/8_route.md5
 
 $(FLOW_OUT)/9_post_route.odb: $(FLOW_OUT)/stamps/9_post_route.md5
 	$(call RUN_STAGE,9_post_route,post_route.tcl)
+
+$(FLOW_OUT)/9_post_route_2.odb: $(FLOW_OUT)/stamps/9_post_route_2.md5
+	$(call RUN_STAGE,9_post_route_2,post_route.tcl,POST_ROUTE_ROUND=2)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/9_final.md5
 	$(call RUN_STAGE,9_final,final.tcl)

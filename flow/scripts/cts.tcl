@@ -489,6 +489,19 @@ connect_supplies
 detailed_placement
 elapsed repair_timing_setup
 
+# Useful skew
+# Two passes of one buffer each (about 0.1 ns apiece at the slow corner). Endpoints within 0.3 ns
+# at this stage came out of routing up to 0.25 ns worse in run r12.
+source flow/scripts/useful_skew.tcl
+set skew_buffers 0
+foreach pass {1 2} {
+  incr skew_buffers [useful_skew $gate_leaf_buffer 0.3 0.4 0.2]
+}
+puts "useful skew buffers: $skew_buffers"
+connect_supplies
+detailed_placement
+elapsed useful_skew
+
 # Hold at both corners, with margin over the constraint's uncertainty
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 connect_supplies

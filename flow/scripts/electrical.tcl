@@ -14,17 +14,18 @@ proc buffer_electrical {buffer_cell prefix} {
   set over [dict create]
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin ne ""} {
       dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
-    } elseif {[get_ports -quiet $name] ne ""} {
-      dict lappend over [[[sta::sta_to_db_port [get_ports $name]] getNet] getName] {}
+    } elseif {[get_ports -quiet [string map {[ \\[ ] \\]} $name]] ne ""} {
+      set port [get_ports [string map {[ \\[ ] \\]} $name]]
+      dict lappend over [[[sta::sta_to_db_port $port] getNet] getName] {}
     }
   }
 
   set inserted 0
   dict for {name pins} $over {
-    set net [get_nets $name]
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
       puts "no buffer on clock net $name"

@@ -3,7 +3,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
 set reports $flow_out/reports
-read_design $flow_out/9_post_route.odb
+read_design $flow_out/9_post_route_2.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -2,7 +2,13 @@
 
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
-read_design $flow_out/8_route.odb
+
+# Two rounds: the second starts from the first's layout, and passes it on as it is when the
+# first left nothing to repair.
+set round [expr {[info exists ::env(POST_ROUTE_ROUND)] ? $::env(POST_ROUTE_ROUND) : 1}]
+set stage_in [expr {$round == 1 ? "8_route" : "9_post_route"}]
+set stage_out [expr {$round == 1 ? "9_post_route" : "9_post_route_$round"}]
+read_design $flow_out/$stage_in.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
@@ -39,6 +45,31 @@ proc net_pins {} {
   return $pins
 }
 
+# Names of the rebuffer cells that stand in runs of at least 'length' single-load buffers
+proc rebuffer_chains {length} {
+  set next [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      dict set next [$inst getName] [lindex $loads 0]
+    }
+  }
+  set fed [dict create]
+  dict for {from to} $next { dict set fed $to 1 }
+  set names {}
+  dict for {from to} $next {
+    if {[dict exists $fed $from]} continue
+    set chain [list $from $to]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= $length} { lappend names {*}$chain }
+  }
+  return $names
+}
+
 proc violations {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -66,11 +97,21 @@ proc extract_copy {odb spef} {
   }
 }
 
-# One round. A second round on the same session stopped with EST-0104 (inconsistent parasitics
-# state) in run r08, and the first had left setup and hold within 5 ps.
-extract_copy $flow_out/8_route.odb $flow_out/9_post_route.spef
+# Each round has a session of its own: a second round in the same session stopped with EST-0104
+# (inconsistent parasitics state) in run r08.
+extract_copy $flow_out/$stage_in.odb $flow_out/$stage_out.spef
 set before_line [summary "routed"]
 elapsed extraction
+
+if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0
+    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0 && [violations] == 0} {
+  puts "round $round: nothing to repair"
+  set file [open $reports/$stage_out.rpt w]
+  puts $file $before_line
+  close $file
+  write_stage $stage_out
+  exit
+}
 
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates the
 # nets that it changes from their placement. The global router skips nets that have wires, so
@@ -85,10 +126,18 @@ puts "electrical buffers: [buffer_electrical $electrical_buffer post_route_elect
 set_max_transition $eco_data_transition [current_design]
 repair_design -max_utilization $repair_max_utilization
 set_max_transition $data_transition [current_design]
-# No rebuffering here: on extracted parasitics it strung 29 buffers in a row on the worst path
-# of run r08 (-0.756 ns), each one judged a gain on its own.
+# Rebuffering closed the last 0.11 ns of r12 where sizing alone stopped at -0.05 ns. In run r08 it
+# strung 29 buffers in a row on the worst path, each one judged a gain on its own, so chains of
+# four or more single-load buffers are taken out again and the repair goes on without it.
 repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
-  -max_utilization $repair_max_utilization -sequence unbuffer,sizeup,swap,clone,split
+  -max_utilization $repair_max_utilization
+set chained [rebuffer_chains 4]
+puts "buffers in chains of 4 or more: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization -sequence unbuffer,sizeup,swap,clone,split
+}
 # Buffers that setup repair took out leave their loads on the driver: in r08 one net came to a
 # fanout of 23 and one pin to a 2.33 ns slew. Slew, capacitance and fanout are repaired again.
 set_max_transition $eco_data_transition [current_design]
@@ -139,26 +188,26 @@ foreach net [dict values $rerouted] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "[dict size $before] cells before, $changed new or changed, [dict size $rerouted] nets to route again"
-global_route -congestion_report_file $reports/9_congestion.rpt
+global_route -congestion_report_file $reports/${stage_out}_congestion.rpt
 elapsed repair
 
 filler_placement $fill_cells
 connect_supplies
-detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage_out}_route_drc.rpt -verbose 1
 set antenna_round 0
-while {[check_antennas -report_file $reports/9_antenna.rpt] && $antenna_round < $antenna_rounds} {
+while {[check_antennas -report_file $reports/${stage_out}_antenna.rpt] && $antenna_round < $antenna_rounds} {
   remove_fillers
   repair_antennas $antenna_diode -iterations 3
   detailed_placement
   filler_placement $fill_cells
   connect_supplies
-  detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${stage_out}_route_drc.rpt -verbose 1
   incr antenna_round
 }
 elapsed route
-check_placement -verbose -report_file_name $reports/9_check_placement.rpt
+check_placement -verbose -report_file_name $reports/${stage_out}_check_placement.rpt
 
-set file [open $reports/9_post_route.rpt w]
+set file [open $reports/$stage_out.rpt w]
 puts $file $before_line
 close $file
-write_stage 9_post_route
+write_stage $stage_out
