@@ -38,13 +38,20 @@ ci:
 	$(MAKE) ci-place NUM_CORES=$(THREADS)
 	$(MAKE) early
 
-# full sign-off of the final layout, both modes, every corner, then the own checks on it
+# full sign-off of both revisions, base then ECO, each followed by its own checks
+# The base is judged even when the ECO cannot be built.
 signoff: build/flow/final.gds
-	status=0; signoff run $(CONFIG) -j $(THREADS) || status=$$?; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) -j $(THREADS) || status=$$?; $(MAKE) checks || status=1; \
+	if $(MAKE) eco; then \
+	  signoff run signoff/sakata_gfd_eco.toml -D results=$(ECO_OUT) -D base=$(BASE_OUT) -j $(THREADS) \
+	    --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) eco-checks || status=1; \
+	else status=1; fi; exit $$status
 
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks/checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf build/*

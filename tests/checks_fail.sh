@@ -91,6 +91,24 @@ expect_fail outline_bad "FAIL the long side runs north-south" \
 expect_fail outline_missing "outline: FAIL cannot read" \
   $checks/outline.tcl "$work/none.odb" "$missing/settings.tcl"
 
+# ECO against its base
+for case in base good moved share macro grid; do
+  ECO_CASE=$case LAYOUT_OUT=$work/eco_$case.odb openroad -no_init -no_splash -exit $cases/checks_eco/build.tcl \
+    > "$work/eco_layout_$case.log" 2>&1
+  [ -s "$work/eco_$case.odb" ] || { echo "FAIL  cannot build the $case ECO layout, see $work/eco_layout_$case.log"; exit 1; }
+done
+expect_pass eco_frozen_good $checks/eco_frozen.tcl "$work/eco_base.odb" "$work/eco_good.odb"
+expect_fail eco_frozen_moved "FAIL cell_30 moved 6.24 um" $checks/eco_frozen.tcl "$work/eco_base.odb" "$work/eco_moved.odb"
+expect_fail eco_frozen_share "FAIL 5.94% of the base's instances touched" \
+  $checks/eco_frozen.tcl "$work/eco_base.odb" "$work/eco_share.odb"
+expect_fail eco_frozen_macro "FAIL macro u_memory changed" $checks/eco_frozen.tcl "$work/eco_base.odb" "$work/eco_macro.odb"
+expect_fail eco_frozen_grid "FAIL supply net VSS lost 1 of its 2 shapes" \
+  $checks/eco_frozen.tcl "$work/eco_base.odb" "$work/eco_grid.odb"
+expect_fail eco_frozen_missing "eco-frozen: FAIL cannot read" \
+  $checks/eco_frozen.tcl "$missing/final.odb" "$work/eco_good.odb"
+expect_fail eco_frozen_missing_eco "eco-frozen: FAIL cannot read" \
+  $checks/eco_frozen.tcl "$work/eco_base.odb" "$missing/final.odb"
+
 # Scan flush
 CHECK_WORK=$work/scan_shift expect_fail scan_shift_bad "FAIL chain 2 corrupts its data" \
   $checks/scan_shift.sh $cases/checks_scan_shift/sakata_gfd.v $cases/checks_scan_shift/chains.txt

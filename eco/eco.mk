@@ -1,0 +1,58 @@
+# ECO revision on the routed base database, included by the Makefile after flow/flow.mk
+
+BASE_OUT ?= $(FLOW_OUT)
+ECO_OUT ?= build/eco
+ECO_SDC := eco/constraints/sakata_gfd_eco_func.sdc eco/constraints/sakata_gfd_eco_shift.sdc
+ECO_SIGNOFF_OUT ?= build/signoff/sakata_gfd_eco
+ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
+
+# The ECO is run again when the digest of its inputs changes, as a flow stage is.
+INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl eco/eco_final.tcl \
+  $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl flow/scripts/extract.tcl
+
+.PHONY: eco eco-checks
+
+eco: $(ECO_OUT)/final.gds
+
+$(ECO_OUT)/stamps/eco.md5: FORCE $(BASE_OUT)/final.odb
+	@mkdir -p $(@D)
+	@{ md5sum $(INPUTS_eco) && echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Two passes of repair and routing with an extraction between them, then the database, DEF,
+# netlists, the SPEF of each corner and the report. A run that stops part of the way leaves no
+# final database, so that the next make starts it again.
+# $(1) log name, $(2) script, $(3) environment
+ECO_STAGE = start=$$(date +%s); FLOW_OUT=$(ECO_OUT) BASE_OUT=$(BASE_OUT) $(3) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(2) > $(ECO_OUT)/logs/$(1).log 2>&1 \
+  || { rm -f $(ECO_OUT)/final.odb; tail -20 $(ECO_OUT)/logs/$(1).log; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_OUT)/logs/$(1).time
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco.md5
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	@rm -f $@
+	@$(call ECO_STAGE,eco_pass1,eco/eco.tcl,ECO_PASS=1)
+	@$(call ECO_STAGE,eco_extract,flow/scripts/extract.tcl,EXTRACT_ODB=$(ECO_OUT)/eco_pass1.odb \
+	  EXTRACT_SPEF=$(ECO_OUT)/eco_pass1.spef)
+	@$(call ECO_STAGE,eco_pass2,eco/eco.tcl,ECO_PASS=2)
+	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl)
+
+# GDS streamed as the base's is
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb flow/scripts/stream_gds.py
+	@start=$$(date +%s); klayout -zz -rd def_file=$(ECO_OUT)/final.def -rd lefs="$(STREAM_LEFS)" \
+	  -rd gds="$(STREAM_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd top=sakata_gfd -rd out=$@ \
+	  -r flow/scripts/stream_gds.py > $(ECO_OUT)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO_OUT)/logs/eco_gds.log; exit 1; }; \
+	  echo "eco_gds $$(( $$(date +%s) - start )) s" | tee $(ECO_OUT)/logs/eco_gds.time
+
+# The ECO's own check against the base, then the base's own checks on the ECO's layout. The grid
+# current check reads the ECO's sign-off run.
+eco-checks: CHECKS_OUT = $(ECO_CHECKS_OUT)
+eco-checks: $(ECO_OUT)/final.odb
+	@mkdir -p $(ECO_CHECKS_OUT)
+	@failed=0; \
+	$(call run_check,eco_frozen,eco-frozen,scripts/checks/eco_frozen.tcl $(BASE_OUT)/final.odb $(ECO_OUT)/final.odb); \
+	$(MAKE) --no-print-directory checks FINAL_ODB=$(ECO_OUT)/final.odb FINAL_SPEF=$(ECO_OUT)/final_slow.spef \
+	  FINAL_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(BASE_OUT)/logs/5_global_place.log \
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "eco-checks: failed"; exit 1; fi; \
+	echo "eco-checks: all passed"
