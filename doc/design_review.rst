@@ -106,10 +106,12 @@ that finds its line's half full is not labeled and sets      ``test_129th_run_of
 Status after layout
 -------------------
 
-DR-13 is open. With one delay cell on every driven SRAM input and hold repair
-on extracted parasitics, run r08 missed hold at one SRAM input by 5 ps at the
-fast corner (``u_labeler.u_run_mem.u_macro/B_DIN[13]``), where r07 missed six
-by up to 37 ps. DR-14 waits for the ECO revision, which is not run yet.
+DR-13 is closed by run r13. With one delay cell on every driven SRAM input,
+placed ahead of the setup repair after the tree, and hold repaired at both
+corners on extracted parasitics with 0.1 ns of margin, sign-off meets hold at
+every corner in both modes (worst +0.006 ns, fast corner). Run r08 had
+missed one SRAM input by 5 ps and r07 six by up to 37 ps. DR-14 waits for the
+ECO revision.
 
 The layout runs found the following. None changes the RTL.
 
@@ -122,8 +124,16 @@ DR-21  high      Read-data capture flops placed freely stood up to 330 um     Ea
 DR-22  high      The flow removed its gain buffers with an unmatched          The buffers are removed by name.                             sign-off electrical (``port_buffers``), r08
                  argument, which stripped every buffer, port buffers too.
 DR-23  medium    Scan port buffers named with brackets lost their             Port buffers are named without brackets.                     sign-off parasitics, power and ir, which failed in
-                 parasitics between the SPEF writer and reader.                                                                            r08; not yet run with the fix
+                 parasitics between the SPEF writer and reader.                                                                            r08; pass in r11 to r13
 DR-24  medium    The flow timed the slow corner at nominal RC, 0.4 ns         Estimates and extraction take sign-off's RC corners.         ``scripts/correlate.py`` on r08 (equal figures)
                  more optimistic than sign-off.
+DR-25  high      Setup repair by rebuffering strung up to 27 single-load      Setup repair runs without rebuffering up to routing, and     sign-off setup, r12 and r13
+                 buffers on side paths, and such a chain set r10's worst      after routing chains of four or more are taken out.
+                 path.
+DR-26  medium    A two-pin net across SRAM row R3 read 36 fF on its           Nets still over a limit on the extraction get a buffer       sign-off electrical, r12 and r13
+                 placement estimate and 2.00 ns of slew routed round the      before the post-route repair_design.
+                 macro, and repair_design never saw it.
+DR-27  medium    Deep ray-fit arithmetic was captured 0.27 ns ahead of its    Useful skew after the tree: such capture flops get a clock   sign-off setup, r13
+                 launch, and repair could not close it (-0.140 ns).           buffer of their own where their other paths have room.
 =====  ========  ===========================================================  ===========================================================  =================================================
 

@@ -106,16 +106,16 @@ netlist, parasitics, constraints   read by OpenSTA alone, every net with a load 
                                    slacks of each mode equal those of the routed database
 =================================  ================================================================
 
-On the layout of run r08 (``make views-base VIEWS_BASE=build/flow20a``) every
-check passed. The models matched flat timing within 5 ps, for example:
+On the layout of run r13 (``make views-base``) every check passed. The
+models matched flat timing within 4 ps, for example:
 
 ======  ==================  =============  =========  =========
 corner  port                arc            flat ns    model ns
 ======  ==================  =============  =========  =========
-slow    ``pix_tdata[0]``    setup          -1.739     -1.739
-slow    ``pix_tdata[0]``    hold           1.869      1.869
-slow    ``desc_tdata[0]``   clock to out   3.626      3.625
-fast    ``ring_out``        clock to out   0.856      0.853
+slow    ``pix_tdata[0]``    setup          -1.215     -1.215
+slow    ``pix_tdata[0]``    hold           1.339      1.339
+slow    ``desc_tdata[0]``   clock to out   3.285      3.283
+fast    ``ring_out``        clock to out   0.827      0.823
 ======  ==================  =============  =========  =========
 
 Each check was seen to fail on a bad view: the slow model given as the fast
@@ -216,9 +216,9 @@ edges. The SRAMs' array supply is tied to ``VDD`` inside.
 ========================================  ====================  ==========================
 figure                                    value                 run
 ========================================  ====================  ==========================
-power, workload activity, typical corner  80.9 mW               r07, sign-off power
-static IR drop of the block, each rail    0.22% (2.6 mV)        r07, sign-off ir
-worst strap current against DC limit      21.1% (Metal1, VDD)   r07, grid-current check
+power, workload activity, typical corner  86.7 mW               r13, sign-off power
+static IR drop of the block, each rail    0.34% (4.0 mV)        r13, sign-off ir
+worst strap current against DC limit      26.5% (Metal1, VDD)   r13, grid-current check
 ========================================  ====================  ==========================
 
 The block's drop was computed with every TopMetal2 strap held at the supply,
@@ -256,32 +256,30 @@ hold buffers, share of cell area     under 10%           not yet run
 Sign-off status
 ---------------
 
-Neither revision is signed off. The base revision's latest full sign-off is
-run r08, on the frozen RTL; the ECO revision has not been run.
+The base revision is signed off by run r13 (``SIGNOFF PASS``, flow 618a83b). The ECO revision has been run only on the base of run
+r11 (the same flow as r10), where its frozen check passed and it missed setup
+(-0.413 ns) and the 0.75 ns transition limit at 10 pins. It is not signed off.
 
 ===========  ==========================================  ===================================  ============
-group        checks                                      base revision, r08                   ECO revision
+group        checks                                      base revision, r13                   ECO revision
 ===========  ==========================================  ===================================  ============
-function     bench, coverage, mutants, RTL comparison,   pass                                 not yet run
+function     bench, coverage, mutants, RTL comparison,   pass                                 not run
              equivalence, gate-level simulation
-constraints  crossings, constraints, exceptions, SDC,    pass                                 not yet run
+constraints  crossings, constraints, exceptions, SDC,    pass                                 not run
              corners
-layout       structure, macros, placement, routing,      pass                                 not yet run
+layout       structure, macros, placement, routing,      pass                                 not run
              antennas, grid, LVS
-DRC          the kit's decks                             pass (no marker)                     not yet run
-slack        setup and hold, both modes                  setup pass (+0.023 ns); hold fail,   not yet run
-                                                         -0.005 ns at one SRAM input
-clocks       clock-pin slew, tree                        fail, 160 ps at 1 pin (typical)      not yet run
-electrical   slew, capacitance, fanout, port buffers     fail, 4 pins over 1.2 ns             not yet run
-parasitics   every loaded net extracted                  fail, 36 scan port-buffer nets       not yet run
-power, ir    power and IR drop                           could not run (same 36 nets); r07    not yet run
-                                                         read 80.9 mW and 0.22%
-own checks   four-state, hold share, outline, scan       pass                                 not yet run
-             flush
-own checks   clock tree, grid current                    fail (same 36 nets; no ir output)    not yet run
-views        the checks of the views above               pass, on r08's layout                not yet run
+DRC          the kit's decks                             pass (no marker)                     not run
+slack        setup and hold, both modes                  pass (setup +0.035 ns, hold          not run
+                                                         +0.006 ns)
+clocks       clock-pin slew, tree                        pass                                 not run
+electrical   slew, capacitance, fanout, port buffers     pass                                 not run
+parasitics   every loaded net extracted                  pass                                 not run
+power, ir    power and IR drop                           pass                                 not run
+own checks   four-state, clock tree, hold share, grid    pass                                 not run
+             current, outline, scan flush
+views        the checks of the views above               pass, on r13's layout                not run
 ===========  ==========================================  ===================================  ============
 
-Until both revisions pass, timing at the chip rests on views of a block that
-misses its own hold and transition targets, and the chip's figures with them
-are estimates.
+Until the ECO revision passes, the next stepping's timing at the chip rests on
+the base revision's views, which hold to the base limits only.

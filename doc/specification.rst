@@ -442,26 +442,30 @@ buffers beside it, which match the gate and buffer ahead of the flops.
 
 The budget at the slow corner (maximum RC) is 3.0 ns of insertion and 0.6 ns
 of skew, split as below. The measured figures come from
-``scripts/clock_segments.tcl``; the redesigned tree has not been routed in
-full yet, so its figures are the global-route estimate, which for the old tree
-read insertion within 10 ps of the routed layout and skew 0.13 ns low.
+``scripts/clock_segments.tcl`` on the routed layouts of runs r07 (the old
+tree) and r13 (the redesigned tree, with the useful-skew buffers of the
+flow's tree stage).
 
 ========================================  ========  ===============  =================
-segment                                   budget    old tree, r07    new tree, global
-                                                    routed           route estimate
+segment                                   budget    old tree, r07    new tree, r13
+                                                    routed           routed
 ========================================  ========  ===============  =================
-trunk, clock pin to band driver           1.0 ns    1.08 to 1.30 ns  1.05 to 1.09 ns
-band driver and distribution to the gate  0.8 ns    0.77 to 2.10 ns  1.14 to 1.89 ns
+trunk, clock pin to band driver           1.0 ns    1.08 to 1.30 ns  0.90 to 1.02 ns
+band driver and distribution to the gate  0.8 ns    0.77 to 2.10 ns  1.04 to 1.72 ns
 or leaf buffer
-leaf, gate or leaf buffer to the flop     0.7 ns    0.10 to 0.86 ns  0.10 to 0.39 ns
-insertion                                 3.0 ns    3.441 ns         2.925 ns
-skew                                      0.6 ns    0.800 ns         0.271 ns
+leaf, gate or leaf buffer to the flop     0.7 ns    0.10 to 0.86 ns  0.10 to 0.56 ns
+insertion                                 3.0 ns    3.441 ns         2.835 ns
+skew                                      0.6 ns    0.800 ns         0.530 ns
 ========================================  ========  ===============  =================
 
 The middle row adds the ranges of the band driver and of the distribution
 below it. The distribution takes more than its share and the leaf much less,
-so the
-split is kept as a guide and only insertion and skew are limits.
+so the split is kept as a guide and only insertion and skew are limits.
+After the tree, a capture flop of one of the worst setup paths can get one or
+two 8x buffers of its own in front of its clock pin (useful skew), where the
+paths that it launches and the hold at its data pin have room for them. In
+r13 that gave 31 buffers in front of 38 flops, in the sampler (ray fit,
+divider, bilinear), the run scan and the drain.
 SRAM clock pins are balanced with the flip-flops
 with no deliberate offset, because an offset would spend half the skew limit.
 The SRAMs' clock-to-output is about 5.3 ns at the slow corner, which leaves

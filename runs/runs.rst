@@ -26,5 +26,8 @@ r08  RTL 37531a0, flow 545641b   GDS        +0.023  0       -0.005   0         0
 r09  RTL 37531a0, flow 85de8e1   global     n/a     n/a     n/a      1,065     not run  n/a        r09_strip_blockage.rst
                                  routing
 r10  RTL 37531a0, flow c9d2eda   GDS        -0.194  -1.26   +0.000   0         not run  n/a        r10_clock_tree.rst
+r11  RTL 37531a0, flow 7dcfb55   GDS        -0.194  -1.26   +0.054   0         0        1,584,889  r11_r13_setup_closure.rst
+r12  RTL 37531a0, flow 787dcae   GDS        -0.140  -0.38   +0.039   0         0        1,582,019  r11_r13_setup_closure.rst
+r13  RTL 37531a0, flow 618a83b   GDS        +0.035  0       +0.006   0         0        1,582,229  r11_r13_setup_closure.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
