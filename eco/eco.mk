@@ -10,7 +10,7 @@ ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl eco/eco_final.tcl \
   $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl flow/scripts/extract.tcl
 
-.PHONY: eco eco-checks
+.PHONY: eco eco-checks eco-picture
 
 eco: $(ECO_OUT)/final.gds
 
@@ -19,9 +19,9 @@ $(ECO_OUT)/stamps/eco.md5: FORCE $(BASE_OUT)/final.odb
 	@{ md5sum $(INPUTS_eco) && echo '$(SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Two passes of repair and routing with an extraction between them, then the database, DEF,
-# netlists, the SPEF of each corner and the report. A run that stops part of the way leaves no
-# final database, so that the next make starts it again.
+# Three passes of repair and routing, each but the first on the last one's extraction, then the
+# database, DEF, netlists, the SPEF of each corner and the report. A run that stops part of the
+# way leaves no final database, so that the next make starts it again.
 # $(1) log name, $(2) script, $(3) environment
 ECO_STAGE = start=$$(date +%s); FLOW_OUT=$(ECO_OUT) BASE_OUT=$(BASE_OUT) $(3) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(2) > $(ECO_OUT)/logs/$(1).log 2>&1 \
@@ -32,10 +32,13 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco.md5
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@rm -f $@
 	@$(call ECO_STAGE,eco_pass1,eco/eco.tcl,ECO_PASS=1)
-	@$(call ECO_STAGE,eco_extract,flow/scripts/extract.tcl,EXTRACT_ODB=$(ECO_OUT)/eco_pass1.odb \
+	@$(call ECO_STAGE,eco_extract1,flow/scripts/extract.tcl,EXTRACT_ODB=$(ECO_OUT)/eco_pass1.odb \
 	  EXTRACT_SPEF=$(ECO_OUT)/eco_pass1.spef)
 	@$(call ECO_STAGE,eco_pass2,eco/eco.tcl,ECO_PASS=2)
-	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl)
+	@$(call ECO_STAGE,eco_extract2,flow/scripts/extract.tcl,EXTRACT_ODB=$(ECO_OUT)/eco_pass2.odb \
+	  EXTRACT_SPEF=$(ECO_OUT)/eco_pass2.spef)
+	@$(call ECO_STAGE,eco_pass3,eco/eco.tcl,ECO_PASS=3)
+	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl,ECO_PASSES=3)
 
 # GDS streamed as the base's is
 $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb flow/scripts/stream_gds.py
@@ -50,9 +53,15 @@ eco-checks: CHECKS_OUT = $(ECO_CHECKS_OUT)
 eco-checks: $(ECO_OUT)/final.odb
 	@mkdir -p $(ECO_CHECKS_OUT)
 	@failed=0; \
-	$(call run_check,eco_frozen,eco-frozen,scripts/checks/eco_frozen.tcl $(BASE_OUT)/final.odb $(ECO_OUT)/final.odb); \
+	$(call run_check,eco_frozen,eco-frozen,scripts/checks/eco_frozen.tcl $(BASE_OUT)/final.odb $(ECO_OUT)/final.odb \
+	  $(ECO_CHECKS_OUT)/eco_touched.txt); \
 	$(MAKE) --no-print-directory checks FINAL_ODB=$(ECO_OUT)/final.odb FINAL_SPEF=$(ECO_OUT)/final_slow.spef \
 	  FINAL_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(BASE_OUT)/logs/5_global_place.log \
 	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "eco-checks: failed"; exit 1; fi; \
 	echo "eco-checks: all passed"
+
+# Layout picture of the ECO, its added, resized and moved instances marked (from make eco-checks)
+eco-picture: $(ECO_OUT)/final.gds
+	@test -s $(ECO_CHECKS_OUT)/eco_touched.txt || { echo "no $(ECO_CHECKS_OUT)/eco_touched.txt: run make eco-checks"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_image.py $(ECO_OUT)/final.gds $(ECO_OUT)/eco_layout.png --marks $(ECO_CHECKS_OUT)/eco_touched.txt

@@ -8,18 +8,18 @@ file mkdir $reports
 
 # Passes
 # The first pass repairs the base on its own extraction. Nets that it changes are timed on
-# placement estimates until they are routed, and the router also moves some neighbours, so the
-# second pass starts from the first one's routed and extracted layout and mends what is left.
+# placement estimates until they are routed, and the router also moves some neighbours, so each
+# later pass starts from the last one's routed and extracted layout and mends what is left. A
+# pass that finds nothing to mend leaves the routing as it is.
 set pass $::env(ECO_PASS)
 if {$pass == 1} {
   set start $base_out/final.odb
   set start_spef $base_out/final
-  set result $flow_out/eco_pass1.odb
 } else {
-  set start $flow_out/eco_pass1.odb
-  set start_spef $flow_out/eco_pass1
-  set result $flow_out/eco_route.odb
+  set start $flow_out/eco_pass[expr {$pass - 1}].odb
+  set start_spef $flow_out/eco_pass[expr {$pass - 1}]
 }
+set result $flow_out/eco_pass$pass.odb
 read_design $start
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -151,7 +151,8 @@ proc fix_fanout {} {
     }
     set movable {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getName] eq $::antenna_diode} continue
+      set iterm [sta::sta_to_db_pin $load]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq $::antenna_diode} continue
       lappend movable [list [setup_slack $load] $load]
     }
     set count [llength $movable]
@@ -183,8 +184,8 @@ elapsed "fanout"
 
 # Data transition
 # The ECO's SDC sets 0.75 ns on data nets. Slews are fixed by sizing or buffering their drivers.
-# The second pass leaves repair_design out, because it would judge the first pass's nets by
-# their estimates again.
+# Later passes leave repair_design out, because it would judge the first pass's nets by their
+# estimates again.
 # repair_design would count the diodes too, so every net that is over the fanout limit only by
 # its diodes is kept from it, and its slew is left to the step after it.
 if {$pass == 1} {
@@ -217,6 +218,16 @@ elapsed "repair_design"
 # the driver to the loads that are over. Placed halfway, one such buffer's input net came out of
 # routing at 0.81 ns.
 set slew_buffers 0
+
+# Buffers are sized by the load that they take over. The drain's clock-gate enables reach gate
+# copies spread over 300 um, and a buf_4 in front of one such group left it at 1.09 ns.
+proc slew_buffer_for {net} {
+  set cap [$net capacitance [sta::find_scene slow] max]
+  if {$cap > 0.25e-12} { return sg13g2_buf_16 }
+  if {$cap > 0.12e-12} { return sg13g2_buf_8 }
+  return $::slew_buffer
+}
+
 proc fix_electrical {} {
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
   set over [dict create]
@@ -247,7 +258,7 @@ proc fix_electrical {} {
     if {[lsearch -exact $pins {}] >= 0 && [llength $driver]} {
       # An output port that is over takes the buffer halfway from its driver, with every load.
       set box [[sta::sta_to_db_net $net] getTermBBox]
-      insert_buffer -buffer_cell $::slew_buffer -net $net \
+      insert_buffer -buffer_cell [slew_buffer_for $net] -net $net \
         -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
         -buffer_name eco_slew_${::pass}_$::slew_buffers -net_name eco_slew_net_${::pass}_$::slew_buffers
       incr ::slew_buffers
@@ -275,12 +286,18 @@ proc fix_electrical {} {
       set x [expr {(2.0 * $x + $sum_x / [llength $loads]) / 3}]
       set y [expr {(2.0 * $y + $sum_y / [llength $loads]) / 3}]
     }
-    insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location [list [um $x] [um $y]] \
+    insert_buffer -buffer_cell [slew_buffer_for $net] -load_pins $loads -location [list [um $x] [um $y]] \
       -buffer_name eco_slew_${::pass}_$::slew_buffers -net_name eco_slew_net_${::pass}_$::slew_buffers
     incr ::slew_buffers
     incr inserted
   }
   return $inserted
+}
+# Later passes repair to 30 ps under the limit. The nets that they change are only estimated
+# until they are routed, and the router moves some neighbours too, so that in the run before
+# this margin 9 pins came out of the second pass between 0.75 and 0.76 ns.
+if {$pass > 1} {
+  set_max_transition [expr {$eco_data_transition - 0.03}] [current_design]
 }
 fix_electrical
 puts "slew buffers: $slew_buffers"
@@ -416,118 +433,141 @@ for {set round 1} {$round <= 4} {incr round} {
 if {$reverted + $buffers + $padded} {
   utl::error FLW 80 "placement has not settled after four rounds"
 }
+set_max_transition $eco_data_transition [current_design]
 elapsed "placement"
 
 foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Wires of changed nets
-# A net is routed again when its pins changed or one of its cells was resized or moved. The
-# incremental global router has dropped the wires of the nets that it routed again, and this
-# drops any that it missed.
-proc reroute_changed {} {
-  set nets 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $::base_nets $name] || [dict get $::base_nets $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $::base_cells [$inst getName]]} continue
-      lassign [dict get $::base_cells [$inst getName]] master x y
-      if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} { set changed 1 }
-    }
-    if {$changed} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
+# Cells new or changed in this pass
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr changed_cells
+    continue
   }
-  return $nets
+  lassign [dict get $base_cells $name] master x y orient
+  if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr changed_cells
+  }
 }
-puts "nets to route again: [reroute_changed]"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-elapsed "global_route"
+puts "pass $pass: $changed_cells cells new or changed"
 
-# Clock trunk wires held
-# The router writes every net with a non-default rule back without its tapers, and in one run it
-# dropped the segment from the clk pin to the first trunk buffer. The ECO leaves these nets as
-# they are, so their base wires are kept aside and put back after each routing pass.
 set held_wires {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-  set scratch [odb::dbNet_create $block eco_held_wire]
-  set copy [odb::dbWire_create $scratch]
-  $copy append [$net getWire]
-  $copy detach
-  odb::dbNet_destroy $scratch
-  lappend held_wires $net $copy
-}
-proc restore_held_wires {} {
-  foreach {net copy} $::held_wires {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    [odb::dbWire_create $net] append $copy
-  }
-}
-puts "clock trunk nets held: [expr {[llength $held_wires] / 2}]"
-
-# Fill ahead of detailed routing, as in the base flow
-filler_placement $fill_cells
-connect_supplies
-
-# Detailed routing
-# An incremental detailed_route can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO never touched. The wires of each net named are dropped and the route runs again.
-proc route_eco {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1} message]
-    set said [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $said]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
-      return -code error $message
-    }
-    set dropped 0
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      if {$split < 0} {
-        set term [$::block findBTerm $pin]
-      } else {
-        set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+if {$changed_cells} {
+  # Wires of changed nets
+  # A net is routed again when its pins changed or one of its cells was resized or moved. The
+  # incremental global router has dropped the wires of the nets that it routed again, and this
+  # drops any that it missed.
+  proc reroute_changed {} {
+    set nets 0
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set name [$net getName]
+      set changed [expr {![dict exists $::base_nets $name] || [dict get $::base_nets $name] ne [net_pins $net]}]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::base_cells [$inst getName]]} continue
+        lassign [dict get $::base_cells [$inst getName]] master x y
+        if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} { set changed 1 }
       }
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        return -code error "DRT-1231 on $pin, which has no net"
-      }
-      set net [$term getNet]
-      if {[$net getWire] ne "NULL"} {
+      if {$changed} {
         odb::dbWire_destroy [$net getWire]
-        incr dropped
+        incr nets
       }
     }
-    puts "detailed_route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins,\
-      wires of $dropped nets dropped"
+    return $nets
   }
-  restore_held_wires
-}
-route_eco
-elapsed "detailed_route"
+  puts "nets to route again: [reroute_changed]"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  elapsed "global_route"
 
-# Antennas
-# Only the new diodes may move, and the router mends their nets as in the base flow.
-set rounds 0
-while {[check_antennas -report_file $reports/eco_antenna.rpt] && $rounds < $antenna_rounds} {
-  remove_fillers
-  set settled [present_cells]
-  repair_antennas $antenna_diode -iterations 1
-  connect_supplies
-  legalize $settled
+  # Clock trunk wires held
+  # The router writes every net with a non-default rule back without its tapers, and in one run it
+  # dropped the segment from the clk pin to the first trunk buffer. The ECO leaves these nets as
+  # they are, so their base wires are kept aside and put back after each routing pass.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set scratch [odb::dbNet_create $block eco_held_wire]
+    set copy [odb::dbWire_create $scratch]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $scratch
+    lappend held_wires $net $copy
+  }
+  proc restore_held_wires {} {
+    foreach {net copy} $::held_wires {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      [odb::dbWire_create $net] append $copy
+    }
+  }
+  puts "clock trunk nets held: [expr {[llength $held_wires] / 2}]"
+
+  # Fill ahead of detailed routing, as in the base flow
   filler_placement $fill_cells
   connect_supplies
+
+  # Detailed routing
+  # An incremental detailed_route can stop with DRT-1231 (a pin without an access point) on a net
+  # that the ECO never touched. The wires of each net named are dropped and the route runs again.
+  proc route_eco {} {
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1} message]
+      set said [utl::teeStringEnd]
+      if {!$failed} break
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $said]
+      if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
+        return -code error $message
+      }
+      set dropped 0
+      foreach {line pin} $pins {
+        set split [string last / $pin]
+        if {$split < 0} {
+          set term [$::block findBTerm $pin]
+        } else {
+          set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+        }
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+          return -code error "DRT-1231 on $pin, which has no net"
+        }
+        set net [$term getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      puts "detailed_route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins,\
+        wires of $dropped nets dropped"
+    }
+    restore_held_wires
+  }
   route_eco
-  incr rounds
-  elapsed "antenna round $rounds"
+  elapsed "detailed_route"
+
+  # Antennas
+  # Only the new diodes may move, and the router mends their nets as in the base flow.
+  set rounds 0
+  while {[check_antennas -report_file $reports/eco_antenna.rpt] && $rounds < $antenna_rounds} {
+    remove_fillers
+    set settled [present_cells]
+    repair_antennas $antenna_diode -iterations 1
+    connect_supplies
+    legalize $settled
+    filler_placement $fill_cells
+    connect_supplies
+    route_eco
+    incr rounds
+    elapsed "antenna round $rounds"
+  }
+} else {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  connect_supplies
+  puts "pass $pass: nothing to mend, routing left as it was"
 }
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
 foreach {net copy} $held_wires {

@@ -3,7 +3,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
 set reports $flow_out/reports
-read_design $flow_out/eco_route.odb
+read_design $flow_out/eco_pass$::env(ECO_PASSES).odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 read_constraints eco/constraints/sakata_gfd_eco_func.sdc

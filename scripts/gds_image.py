@@ -1,4 +1,5 @@
 # Routed layout picture from a GDS: $PYTHON_EXE scripts/gds_image.py IN.gds OUT.png [--size 900x600] [--min-length 100] [--power]
+#   [--marks BOXES]  instances to mark, as written by scripts/checks/eco_frozen.tcl (kind x0 y0 x1 y1 in um)
 import argparse
 import time
 
@@ -11,6 +12,7 @@ parser.add_argument("png")
 parser.add_argument("--size", default="900x600", help="picture size in pixels")
 parser.add_argument("--min-length", type=float, default=100, help="shortest signal wire drawn, in um")
 parser.add_argument("--power", action="store_true", help="draw the TopMetal straps as hairlines")
+parser.add_argument("--marks", help="file of instance boxes to mark: kind x0 y0 x1 y1 (um) [name]")
 args = parser.parse_args()
 width, height = (int(value) for value in args.size.split("x"))
 start = time.time()
@@ -29,6 +31,9 @@ styles = {
     "Metal3": (0x1F5FD0, False, 1),
     "Metal2": (0x2CA02C, False, 1),
     "macros": (0x000000, True, 6),
+    "added": (0xE00000, False, 1),
+    "resized": (0x8000C0, False, 1),
+    "moved": (0x00A0A0, False, 1),
     "die": (0x000000, True, 3),
 }
 picture = db.Layout()
@@ -71,6 +76,23 @@ if args.power:
                 line = db.Box(middle.x, box.bottom, middle.x, box.top)
             canvas.shapes(layers["straps"]).insert(line)
 
+# Marked instances, each drawn at least 12 pixels wide so that it shows at this scale
+marked = {}
+if args.marks:
+    mark_size = int(12 * die.width() * 1.02 / width)
+    with open(args.marks) as file:
+        for line in file:
+            if not line.strip() or line.startswith("#"):
+                continue
+            kind, *corners = line.split()[:5]
+            if kind not in ("added", "resized", "moved") or len(corners) != 4:
+                raise SystemExit(f"{args.marks}: cannot read the line: {line.strip()}")
+            x0, y0, x1, y1 = (int(round(float(value) / dbu)) for value in corners)
+            box = db.Box(x0, y0, x1, y1)
+            canvas.shapes(layers[kind]).insert(box.enlarged(max(0, (mark_size - box.width()) // 2),
+                                                            max(0, (mark_size - box.height()) // 2)))
+            marked[kind] = marked.get(kind, 0) + 1
+
 # Legend below the die
 # The label font is drawn in screen pixels, so label widths are converted back to layout units.
 legend_height = die.height() // 14
@@ -79,15 +101,18 @@ pixel = die.width() * 1.02 / width
 x = die.left
 y = die.bottom - legend_height // 2
 for name, label in (("cells", "standard cells"), ("macros", "SRAM"), ("Metal2", "Metal2"),
-                    ("Metal3", "Metal3"), ("Metal4", "Metal4"), ("Metal5", "Metal5")):
+                    ("Metal3", "Metal3"), ("Metal4", "Metal4"), ("Metal5", "Metal5"),
+                    *((kind, f"{kind} ({count})") for kind, count in marked.items())):
     canvas.shapes(layers[name]).insert(db.Box(x, y - swatch // 2, x + swatch, y + swatch // 2))
     text = db.Text(label, x + swatch * 3 // 2, y)
     text.valign = db.VAlign.VAlignCenter
     canvas.shapes(layers["die"]).insert(text)
     x += swatch * 7 // 2 + int(len(label) * 8 * pixel)
-text = db.Text(f"(signal wires from {args.min_length:g} um)", x, y)
-text.valign = db.VAlign.VAlignCenter
-canvas.shapes(layers["die"]).insert(text)
+# With marks there is no room left for the note: the caption gives it.
+if not marked:
+    text = db.Text(f"(signal wires from {args.min_length:g} um)", x, y)
+    text.valign = db.VAlign.VAlignCenter
+    canvas.shapes(layers["die"]).insert(text)
 
 # Render
 view = lay.LayoutView()

@@ -1,9 +1,9 @@
 #!/bin/sh
-# ECO against its routed base, what sign-off's frozen check leaves out: eco_frozen.tcl BASE_ODB ECO_ODB \
+# ECO against its routed base, what sign-off's frozen check leaves out: eco_frozen.tcl BASE_ODB ECO_ODB [BOXES] \
 CHECK_ARGS="$*" exec openroad -no_init -no_splash -threads 2 -exit "$0"
 
 source [file join [file dirname [info script]] common.tcl]
-lassign [check_args eco-frozen "eco_frozen.tcl BASE_ODB ECO_ODB" 2] base_odb eco_odb
+lassign [check_args eco-frozen "eco_frozen.tcl BASE_ODB ECO_ODB \[BOXES\]" 2] base_odb eco_odb boxes_file
 set move_limit_um 5.0
 set touched_limit_pct 5.0
 
@@ -111,10 +111,18 @@ set removed 0
 set touched 0
 set largest 0.0
 set largest_name none
+# Touched instances by kind, for the layout picture (scripts/gds_image.py --marks)
+set boxes {}
+proc mark {name kind} {
+  set box [[$::eco findInst $name] getBBox]
+  lappend ::boxes [format "%s %.2f %.2f %.2f %.2f %s" $kind [expr {[$box xMin] / double($::dbu)}] \
+    [expr {[$box yMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}] $name]
+}
 dict for {name cell} $eco_cells {
   if {![dict exists $base_cells $name]} {
     incr added
     incr touched
+    mark $name added
     continue
   }
   lassign [dict get $base_cells $name] master x y orient
@@ -131,7 +139,16 @@ dict for {name cell} $eco_cells {
   set placed [expr {$move > 0 || $eco_orient ne $orient}]
   if {$placed} { incr moved }
   if {$eco_master ne $master} { incr resized }
-  if {$placed || $eco_master ne $master} { incr touched }
+  if {$placed || $eco_master ne $master} {
+    incr touched
+    mark $name [expr {$eco_master ne $master ? "resized" : "moved"}]
+  }
+}
+if {$boxes_file ne ""} {
+  set file [open $boxes_file w]
+  puts $file "# kind x0 y0 x1 y1 (um) instance, written by scripts/checks/eco_frozen.tcl"
+  puts $file [join $boxes \n]
+  close $file
 }
 dict for {name cell} $base_cells {
   if {![dict exists $eco_cells $name]} {
