@@ -9,6 +9,8 @@ ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 # The ECO is run again when the digest of its inputs changes, as a flow stage is.
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl eco/eco_final.tcl \
   $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl flow/scripts/extract.tcl
+INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl eco/eco_final.tcl \
+  $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
 
 .PHONY: eco eco-checks eco-picture
 
@@ -19,16 +21,22 @@ $(ECO_OUT)/stamps/eco.md5: FORCE $(BASE_OUT)/final.odb
 	@{ md5sum $(INPUTS_eco) && echo '$(SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(ECO_OUT)/stamps/eco_mend.md5: FORCE $(ECO_OUT)/eco_pass3.odb
+	@mkdir -p $(@D)
+	@{ md5sum $(INPUTS_eco_mend) && echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Three passes of repair and routing, each but the first on the last one's extraction, then the
-# database, DEF, netlists, the SPEF of each corner and the report. A run that stops part of the
-# way leaves no final database, so that the next make starts it again.
+# held-wire mend, and the database, DEF, netlists, the SPEF of each corner and the report. A run
+# that stops part of the way leaves no result of its step, so that the next make starts the step
+# again.
 # $(1) log name, $(2) script, $(3) environment
 ECO_STAGE = start=$$(date +%s); FLOW_OUT=$(ECO_OUT) BASE_OUT=$(BASE_OUT) $(3) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(2) > $(ECO_OUT)/logs/$(1).log 2>&1 \
-  || { rm -f $(ECO_OUT)/final.odb; tail -20 $(ECO_OUT)/logs/$(1).log; exit 1; }; \
+  || { rm -f $@; tail -20 $(ECO_OUT)/logs/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_OUT)/logs/$(1).time
 
-$(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco.md5
+$(ECO_OUT)/eco_pass3.odb: $(ECO_OUT)/stamps/eco.md5
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@rm -f $@
 	@$(call ECO_STAGE,eco_pass1,eco/eco.tcl,ECO_PASS=1)
@@ -38,7 +46,13 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco.md5
 	@$(call ECO_STAGE,eco_extract2,flow/scripts/extract.tcl,EXTRACT_ODB=$(ECO_OUT)/eco_pass2.odb \
 	  EXTRACT_SPEF=$(ECO_OUT)/eco_pass2.spef)
 	@$(call ECO_STAGE,eco_pass3,eco/eco.tcl,ECO_PASS=3)
-	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl,ECO_PASSES=3)
+
+# The held-wire mend writes eco_pass4.odb, which the final stage reads.
+$(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco_mend.md5
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	@rm -f $@
+	@$(call ECO_STAGE,eco_mend,eco/eco_mend.tcl,ECO_PASSES=3)
+	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl,ECO_PASSES=4)
 
 # GDS streamed as the base's is
 $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb flow/scripts/stream_gds.py
