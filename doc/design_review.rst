@@ -53,8 +53,8 @@ DR-12  high      0.6 mm2 of cells ignored scan flops, which put a 2200 x      Th
 DR-13  medium    SRAM input hold is about 1.0 ns at the slow corner, and a    No offset; one delay cell on every driven SRAM input.        sign-off hold timing at the fast corner on the
                  deliberate early SRAM clock would spend half the skew                                                                     routed database (SRAM input slack);
                  limit without fixing it.                                                                                                  ``hold_share.tcl``
-DR-14  medium    Repairing macro-input hold only to 40 ps would leave the     The base repairs hold with 20 ps of margin and data          sign-off ``frozen`` check of the ECO against the
-                 ECO most of its 5% of instances for the step to 60 ps.       transition towards 0.75 ns where cheap.                      routed base (cells added, resized and moved);
+DR-14  medium    Repairing macro-input hold only to 40 ps would leave the     The base repairs hold with 20 ps of margin and data          ``eco_frozen.tcl`` (instances touched against the
+                 ECO most of its 5% of instances for the step to 60 ps.       transition towards 0.75 ns where cheap.                      routed base), sign-off ``frozen``, e2;
                                                                                                                                            ``hold_share.tcl``
 =====  ========  ===========================================================  ===========================================================  =================================================
 
@@ -110,8 +110,12 @@ DR-13 is closed by run r13. With one delay cell on every driven SRAM input,
 placed ahead of the setup repair after the tree, and hold repaired at both
 corners on extracted parasitics with 0.1 ns of margin, sign-off meets hold at
 every corner in both modes (worst +0.006 ns, fast corner). Run r08 had
-missed one SRAM input by 5 ps and r07 six by up to 37 ps. DR-14 waits for the
-ECO revision.
+missed one SRAM input by 5 ps and r07 six by up to 37 ps.
+
+DR-14 is closed by the ECO revision on r13's layout, signed off as run e2. The step from 40 ps to
+60 ps of hold uncertainty left 10 endpoints 14 ps short at the fast corner,
+and the ECO mended them with 9 hold buffers. In all it touched 167 of the
+base's 85,306 instances (0.20%, against 5%), counted by ``make eco-checks``.
 
 The layout runs found the following. None changes the RTL.
 
@@ -135,5 +139,14 @@ DR-26  medium    A two-pin net across SRAM row R3 read 36 fF on its           Ne
                  macro, and repair_design never saw it.
 DR-27  medium    Deep ray-fit arithmetic was captured 0.27 ns ahead of its    Useful skew after the tree: such capture flops get a clock   sign-off setup, r13
                  launch, and repair could not close it (-0.140 ns).           buffer of their own where their other paths have room.
+DR-28  high      The ECO's repair_design counted antenna diodes as fanout,    Diodes are left out of the ECO's fanout count, and a net     sign-off setup and electrical of the ECO, e2
+                 as OpenROAD does, and buffered the loads of a drain clock-   still over keeps its most critical loads on its driver.
+                 gate enable onto the worst path (-0.413 ns, trial on r11).
+DR-29  medium    The second ECO pass left two drain clock-gate enables at     Later passes repair to 0.72 ns, a third pass mends what      sign-off electrical of the ECO, e2
+                 0.764 ns, on a net that a ``buf_4`` of the base's fanout     the second leaves, and slew buffers are sized by their
+                 repair drives; no pass came after it (trial on r11).         load.
+DR-30  high      Each ECO pass puts the held clock trunk wires back after     A mend stage checks every held wire's box with the router's  sign-off routing, lvs and drc of the ECO, e2
+                 routing, and a neighbour that the router had routed again    rules and routes each net in a marker again (one in e1).
+                 into their room shorted one of them (e1, Metal3).
 =====  ========  ===========================================================  ===========================================================  =================================================
 

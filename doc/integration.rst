@@ -245,41 +245,67 @@ It is a script on the routed base database, so outline, pins, macros, power
 grid and clock tree are those of the base revision, and the chip needs no
 change beyond the new views.
 
+The ECO revision of run e2 (on r13's layout) added 153 instances (112 slew
+buffers, 9 hold buffers, 7 buffers of the design repair and 25 antenna
+diodes) and resized 14; its held-wire mend routed one net again. Counted by
+``make eco-checks`` against r13's routed database:
+
 ===================================  ==================  ==============
 figure                               limit               ECO revision
 ===================================  ==================  ==============
-instances touched                    5% of instances     not yet run
-largest move of an existing cell     5 um                not yet run
-hold buffers, share of cell area     under 10%           not yet run
+instances touched                    5% of instances     167 of 85,306
+                                                         (0.20%)
+largest move of an existing cell     5 um                3.81 um
+hold cells, share of cell area       under 10%           1.33%
+macros and power grid shapes         unchanged           unchanged
 ===================================  ==================  ==============
+
+Its views (``make views-eco``, run e2) passed every check above. The models
+matched flat timing within 5 ps, for example:
+
+======  ==================  =============  =========  =========
+corner  port                arc            flat ns    model ns
+======  ==================  =============  =========  =========
+slow    ``pix_tdata[0]``    setup          -1.216     -1.216
+slow    ``pix_tdata[0]``    hold           1.340      1.340
+slow    ``desc_tdata[0]``   clock to out   3.286      3.285
+fast    ``ring_out``        clock to out   0.798      0.794
+======  ==================  =============  =========  =========
+
+The ECO changes no pin, port budget or clock tree cell. Rerouting moved
+some clock wires beside the changed nets: the own clock-tree check reads
+2.836 ns of insertion and 0.529 ns of skew on ``clk`` in e2, against r13's
+2.835 and 0.530 ns.
 
 Sign-off status
 ---------------
 
-The base revision is signed off by run r13 (``SIGNOFF PASS``, flow 618a83b). The ECO revision has been run only on the base of run
-r11 (the same flow as r10), where its frozen check passed and it missed setup
-(-0.413 ns) and the 0.75 ns transition limit at 10 pins. It is not signed off.
+Both revisions are signed off by the release run of commit d9cb886
+(``make signoff SIGNOFF_FLAGS=--release``, tag ``v1.0``): the base revision
+as run r13 (flow 618a83b), the ECO revision as run e2 on r13's layout. Each
+run gave ``SIGNOFF PASS`` with the release bars, and the own checks passed on
+each.
 
-===========  ==========================================  ===================================  ============
-group        checks                                      base revision, r13                   ECO revision
-===========  ==========================================  ===================================  ============
-function     bench, coverage, mutants, RTL comparison,   pass                                 not run
+===========  ==========================================  ===================================  ===================================
+group        checks                                      base revision, r13                   ECO revision, e2
+===========  ==========================================  ===================================  ===================================
+function     bench, coverage, mutants, RTL comparison,   pass                                 pass
              equivalence, gate-level simulation
-constraints  crossings, constraints, exceptions, SDC,    pass                                 not run
+constraints  crossings, constraints, exceptions, SDC,    pass                                 pass
              corners
-layout       structure, macros, placement, routing,      pass                                 not run
+layout       structure, macros, placement, routing,      pass                                 pass, and frozen against r13
              antennas, grid, LVS
-DRC          the kit's decks                             pass (no marker)                     not run
-slack        setup and hold, both modes                  pass (setup +0.035 ns, hold          not run
-                                                         +0.006 ns)
-clocks       clock-pin slew, tree                        pass                                 not run
-electrical   slew, capacitance, fanout, port buffers     pass                                 not run
-parasitics   every loaded net extracted                  pass                                 not run
-power, ir    power and IR drop                           pass                                 not run
-own checks   four-state, clock tree, hold share, grid    pass                                 not run
+DRC          the kit's decks                             pass (no marker)                     pass (no marker)
+slack        setup and hold, both modes                  pass (setup +0.035 ns, hold          pass (setup +0.028 ns, hold
+                                                         +0.006 ns, 40 ps uncertainty)        +0.012 ns, 60 ps uncertainty)
+clocks       clock-pin slew, tree                        pass (71 ps)                         pass (73 ps)
+electrical   slew, capacitance, fanout, port buffers     pass (data slew 1.2 ns)              pass (data slew 0.75 ns)
+parasitics   every loaded net extracted                  pass                                 pass
+power, ir    power and IR drop                           pass (86.7 mW, 0.34%)                pass (86.7 mW, 0.34%)
+own checks   four-state, clock tree, hold share, grid    pass                                 pass, and the ECO's frozen check
              current, outline, scan flush
-views        the checks of the views above               pass, on r13's layout                not run
-===========  ==========================================  ===================================  ============
+views        the checks of the views above               pass, on r13's layout                pass, on e2's layout
+===========  ==========================================  ===================================  ===================================
 
-Until the ECO revision passes, the next stepping's timing at the chip rests on
-the base revision's views, which hold to the base limits only.
+The ECO revision's views hold to its own tighter limits, so the next
+stepping's timing at the chip uses the views in ``build/views/eco/``.

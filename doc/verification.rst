@@ -247,6 +247,11 @@ script                what it checks                                      limit 
                       (0 to 7 on ``clk``, 8 on ``ring_clk``) with         the chain's length              stage log that lists the chains
                       ``scan_mode`` and ``scan_en`` high, in Verilator
                       with cells from the Liberty functions
+``eco_frozen.tcl``    the ECO's layout against its routed base: every     macros and grid unchanged, no   base and ECO databases, optional file
+                      macro's master, place and orientation, every        move over 5 um, at most 5% of   for the touched instances' boxes
+                      supply shape, each existing cell's move, and the    the base's instances touched
+                      instances added, resized, moved or removed (fill
+                      left out)
 ====================  ==================================================  ==============================  ========================================
 
 ``make checks`` runs all six on the final layout, one after the other, and
@@ -268,6 +273,11 @@ variable            default                                     read by
 ``SIGNOFF_OUT``     ``build/signoff/sakata_gfd``                grid current, from its ``ir/`` folder
 ``FROZEN_OUTLINE``  empty                                       outline, as ``WIDTH HEIGHT`` in um
 ==================  ==========================================  ===========================================
+
+``make eco-checks`` runs ``eco_frozen.tcl`` on the ECO against its base, then
+the six on the ECO's layout (``build/eco``), with the grid current read from
+the ECO's sign-off run (``build/signoff/sakata_gfd_eco``); its logs go to
+``build/eco/checks``.
 
 The grid current check needs sign-off's IR results of the same layout, from
 the full run or from ``--only ir``. Typical calls, from the repository root::
@@ -333,6 +343,9 @@ grid current      10 mA in a 2 um Metal5 strap, a file with another        5.0 m
 outline           the outline turned by 90 degrees                         aspect 0.667, long side north-south
 scan flush        a stand-in whose chain 2 inverts one bit, a table of     chain 2 corrupts its data, nine chains
                   eight chains                                             expected
+ECO frozen        a cell moved 6.24 um, 5.94% of the instances             that move, that share, the macro changed, the
+                  touched, a macro flipped, a supply strap                 supply net that lost a shape
+                  shortened
 every script      a missing input                                          cannot read
 ``make checks``   every input missing                                      6 of 6 failed
 ================  =======================================================  ===============================================

@@ -10,7 +10,8 @@ same extraction (run r08 showed the two equal). Area is standard cells with scan
 flops, macros aside: up to r03 the flow's figure, from r04 on sign-off's cell
 area, and for r06, whose sign-off was stopped, the outline check's (no fill
 or diodes). A run record with the tool's own lines, the cause and the fix
-stands beside this table for each row.
+stands beside this table for each row. Rows e1 and e2 are the ECO revision on
+r13's routed layout, judged with the ECO's limits (hold uncertainty 60 ps).
 
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 run  RTL and flow                stage      WNS ns  TNS ns  hold ns  overflow  DRC      area um2   record
@@ -29,5 +30,7 @@ r10  RTL 37531a0, flow c9d2eda   GDS        -0.194  -1.26   +0.000   0         n
 r11  RTL 37531a0, flow 7dcfb55   GDS        -0.194  -1.26   +0.054   0         0        1,584,889  r11_r13_setup_closure.rst
 r12  RTL 37531a0, flow 787dcae   GDS        -0.140  -0.38   +0.039   0         0        1,582,019  r11_r13_setup_closure.rst
 r13  RTL 37531a0, flow 618a83b   GDS        +0.035  0       +0.006   0         0        1,582,229  r11_r13_setup_closure.rst
+e1   r13, ECO 897a9ba            ECO GDS    +0.028  0       +0.012   n/a       1        1,585,440  e1_e2_eco_on_r13.rst
+e2   r13, ECO d9cb886            ECO GDS    +0.028  0       +0.012   n/a       0        1,585,437  e1_e2_eco_on_r13.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
