@@ -221,6 +221,15 @@ static IR drop of the block, each rail    0.34% (4.0 mV)        r13, sign-off ir
 worst strap current against DC limit      26.5% (Metal1, VDD)   r13, grid-current check
 ========================================  ====================  ==========================
 
+The power is sign-off's figure for the testbench's workload run, which is
+no estimate of the camera's average. Its three short frames (96, 64 and 64
+lines) come back to back with no blanking, so post-frame work is
+overweighted about 30 times against 1536-line frames at 60 fps, and the idle
+time of the blanking is absent. Its data activity is low, and combinational
+cells draw 1.1% of the figure. The clock network draws about 93%: clock
+buffers and clock gates 52.2 mW, flip-flops 28.7 mW. The IR drop was computed
+at this power.
+
 The block's drop was computed with every TopMetal2 strap held at the supply,
 so it adds to the chip's drop up to those straps. The specification's 3% per
 rail covers the sum.
@@ -280,11 +289,10 @@ some clock wires beside the changed nets: the own clock-tree check reads
 Sign-off status
 ---------------
 
-Both revisions are signed off by the release run of commit d9cb886
-(``make signoff SIGNOFF_FLAGS=--release``, tag ``v1.0``): the base revision
-as run r13 (flow 618a83b), the ECO revision as run e2 on r13's layout. Each
-run gave ``SIGNOFF PASS`` with the release bars, and the own checks passed on
-each.
+Both revisions are signed off in release 1.0 by the release run of its commit
+d9cb886 (``make signoff SIGNOFF_FLAGS=--release``): the base revision as run
+r13 (flow 618a83b), the ECO revision as run e2 on r13's layout. Each run gave
+``SIGNOFF PASS`` with the release bars, and the own checks passed on each.
 
 ===========  ==========================================  ===================================  ===================================
 group        checks                                      base revision, r13                   ECO revision, e2
@@ -306,6 +314,9 @@ own checks   four-state, clock tree, hold share, grid    pass                   
              current, outline, scan flush
 views        the checks of the views above               pass, on r13's layout                pass, on e2's layout
 ===========  ==========================================  ===================================  ===================================
+
+Both power figures are of the testbench's workload of short frames back to
+back, 93% of it in the clock network, as described under Power and IR drop.
 
 The ECO revision's views hold to its own tighter limits, so the next
 stepping's timing at the chip uses the views in ``build/views/eco/``.
