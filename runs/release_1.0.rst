@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Commit d9cb886, tagged ``v1.0``: RTL 37531a0, base flow 618a83b (run r13),
-ECO 897a9ba with its held-wire mend d9cb886 (run e2).
+Release 1.0 is commit d9cb886, with RTL 37531a0, base flow 618a83b (run r13)
+and ECO 897a9ba with its held-wire mend d9cb886 (run e2). This record and the
+documents that cite it were committed after it, at 7831062.
 
 Command, from a clean clone of that commit with the build folder of runs r13
 and e2 (every stage's content stamp matched, so no stage was built again; a
@@ -75,6 +76,13 @@ DRC markers                                 0                     0
 mutants caught (all, control logic)         27/30, 16/20          27/30, 16/20
 line and branch coverage                    100%, 100%            100%, 100%
 ==========================================  ====================  ====================
+
+The power is that of the testbench's workload run, three short frames back to
+back with no blanking and little data activity, so it is no estimate of the
+camera's average. In the base's report 93% of it is the clock network (clock
+buffers and clock gates 52.24 mW, flip-flops 28.70 mW), then the SRAMs
+4.83 mW and combinational cells 0.93 mW. The ECO's split differs by under
+0.01 mW in each group.
 
 The ECO's record row was written by e1's sign-off run (``--record``); e2's
 figures lie within the record's 2% of it (setup +0.028322 against
