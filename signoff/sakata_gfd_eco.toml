@@ -92,6 +92,15 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# release 1.1 targets: power of the workload at the typical corner, and standard-cell area
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1455000
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "gfd_divider"

@@ -24,17 +24,6 @@ proc find_macro {pattern} {
 # delays every ungated register to match (1.0 ns of the 4.5 ns insertion in the first complete
 # runs). So each gate gets a copy for every group of at most gate_group_size of its flops, placed
 # at the group's centre. No group straddles a macro stack or spans more than gate_cluster_diameter.
-proc sink_spread {sinks} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
 # The macro rows, merged where they stand back to back across their seam
 set stacks {}
 foreach inst [$block getInsts] {
@@ -52,40 +41,6 @@ foreach span [lsort -integer -index 0 $stacks] {
   }
 }
 set stacks $merged
-proc split_sinks {sinks size {diameter 0}} {
-  foreach stack $::stacks {
-    lassign $stack y0 y1 seam
-    set below {}
-    set above {}
-    foreach iterm $sinks {
-      if {[lindex [$iterm getAvgXY] 2] < $seam} { lappend below $iterm } else { lappend above $iterm }
-    }
-    if {[llength $below] && [llength $above]} {
-      return [concat [split_sinks $below $size $diameter] [split_sinks $above $size $diameter]]
-    }
-  }
-  lassign [sink_spread $sinks] dx dy
-  if {[llength $sinks] <= $size && ($diameter == 0 || max($dx, $dy) <= $diameter * $::dbu)} {
-    return [list $sinks]
-  }
-  set axis [expr {$dx >= $dy ? 1 : 2}]
-  set keyed [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
-  set ordered [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 0}]
-  set half [expr {[llength $ordered] / 2}]
-  return [concat [split_sinks [lrange $ordered 0 $half-1] $size $diameter] \
-    [split_sinks [lrange $ordered $half end] $size $diameter]]
-}
-proc place_at_centre {inst sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $inst setPlacementStatus PLACED
-}
 set gate_copies 0
 set original_gates {}
 foreach gate [$block getInsts] {
@@ -394,12 +349,31 @@ set_cts_config -skip_nets $hand_built_nets
 # Each gate and its buffer add two skipped nets and a warning for each.
 suppress_message CTS 41
 suppress_message CTS 44
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -tree_buf $tree_level_buffer \
+  -sink_clustering_buffer $tree_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -macro_clustering_size $tree_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
   -distance_between_buffers $tree_buffer_distance -library $tree_library -apply_ndr none -dont_use_dummy_load
 unsuppress_message CTS 41
 unsuppress_message CTS 44
+
+# Leaves that clock gate copies
+# The builder gives gate copies the same leaf buffer as flops, but groups them over 150 um and
+# each clock pin is twice a flop's, so these leaves get a stronger buffer.
+set gate_cluster_master [$db findMaster $tree_gate_cluster_buffer]
+set gate_clusters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      $inst swapMaster $gate_cluster_master
+      incr gate_clusters
+      break
+    }
+  }
+}
+puts "Gate cluster leaves: $gate_clusters"
 connect_supplies
 detailed_placement
 elapsed clock_tree_synthesis
@@ -495,7 +469,7 @@ elapsed repair_timing_setup
 source flow/scripts/useful_skew.tcl
 set skew_buffers 0
 foreach pass {1 2} {
-  incr skew_buffers [useful_skew $gate_leaf_buffer 0.3 0.4 0.2]
+  incr skew_buffers [useful_skew $skew_buffer 0.3 0.4 0.2]
 }
 puts "useful skew buffers: $skew_buffers"
 connect_supplies

@@ -25,6 +25,48 @@ connect_supplies
 
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_options
 
+# Shared tie cells
+# The floorplan gives every tied pin a tie cell of its own (13,413 in r13, 6% of the cell area),
+# which the placer puts beside its load. Each kind is now merged into one cell for every group of
+# up to tie_fanout loads within tie_cluster_diameter, placed at the group's centre. A tie that also
+# drives a port keeps its loads.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+  set ties {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lappend ties $inst
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+  }
+  set groups [split_sinks $loads $tie_fanout $tie_cluster_diameter]
+  foreach group $groups {
+    set shared_net [[lindex $group 0] getNet]
+    foreach iterm [lrange $group 1 end] {
+      $iterm disconnect
+      $iterm connect $shared_net
+    }
+    foreach iterm [$shared_net getITerms] {
+      if {[$iterm isOutputSignal]} { place_at_centre [$iterm getInst] $group }
+    }
+  }
+  set removed 0
+  foreach inst $ties {
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "$tie_master: [llength $ties] cells for [llength $loads] loads, [llength $groups] kept, $removed removed"
+}
+connect_supplies
+
 source flow/scripts/scan_stitch.tcl
 connect_supplies
 

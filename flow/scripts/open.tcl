@@ -140,6 +140,57 @@ proc is_scan_flop {inst} {
   return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
 }
 
+
+# Groups of sinks
+# Halves a list of pins along its longer side until each part holds at most size pins within the
+# diameter (um). No part straddles the seam of a stack in ::stacks, when a stage sets it.
+set ::stacks {}
+proc sink_spread {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_sinks {sinks size {diameter 0}} {
+  foreach stack $::stacks {
+    lassign $stack y0 y1 seam
+    set below {}
+    set above {}
+    foreach iterm $sinks {
+      if {[lindex [$iterm getAvgXY] 2] < $seam} { lappend below $iterm } else { lappend above $iterm }
+    }
+    if {[llength $below] && [llength $above]} {
+      return [concat [split_sinks $below $size $diameter] [split_sinks $above $size $diameter]]
+    }
+  }
+  lassign [sink_spread $sinks] dx dy
+  if {[llength $sinks] <= $size && ($diameter == 0 || max($dx, $dy) <= $diameter * $::dbu)} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set keyed [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+  set ordered [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 0}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 $half-1] $size $diameter] \
+    [split_sinks [lrange $ordered $half end] $size $diameter]]
+}
+proc place_at_centre {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+}
+
 set ::stage_start [clock milliseconds]
 proc elapsed {what} {
   puts [format "elapsed %-24s %7.1f s" $what [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]

@@ -71,6 +71,9 @@ set dont_use_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_d
 
 # Placement
 set place_density 0.55
+# Ties are shared after global placement, up to the Liberty's fanout limit within a short reach.
+set tie_fanout 8
+set tie_cluster_diameter 40
 # Timing-driven as well: without it, the worst paths of the first frozen run spread one unit over
 # two bands (the pixel input across R3, the drain up the east side) and their nets came out of
 # routing at 90 to 330 fF.
@@ -88,7 +91,14 @@ set trunk_foot_macro *u_labeler.u_run_mem.u_macro
 set trunk_channel_west *u_labeler.u_acc_mem_2.u_macro
 set trunk_channel_east *u_labeler.u_acc_mem_3.u_macro
 set tree_root_buffer sg13g2_buf_16
+# Left to choose, the builder put sg13g2_buf_16 at every level, and its 1,017 leaves drew 28.5 mW
+# of the 86.7 mW in r13. A leaf drives up to 8 flops within 60 um (about 40 fF), which buf_4 does
+# within the clock-pin slew. Levels of buf_8 added 0.2 ns of insertion at the tree stage, so the
+# levels keep buf_16.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_level_buffer sg13g2_buf_16
+set tree_leaf_buffer sg13g2_buf_4
+set tree_gate_cluster_buffer sg13g2_buf_8
 set tree_library sg13g2_stdcell_slow_1p08V_125C
 set tree_cluster_size 8
 set tree_cluster_diameter 60
@@ -96,6 +106,7 @@ set gate_cluster_diameter 150
 # A gate copy drives its flops through one buffer, so a group is a leaf cluster at the fanout limit.
 set gate_group_size 8
 set gate_leaf_buffer sg13g2_buf_8
+set skew_buffer sg13g2_buf_8
 set sram_clock_buffer sg13g2_buf_8
 # Two levels of the H along each band, so four taps per band, each over a strip about 650 um wide
 set band_tap_levels 2
