@@ -150,3 +150,45 @@ DR-30  high      Each ECO pass puts the held clock trunk wires back after     A 
                  into their room shorted one of them (e1, Metal3).
 =====  ========  ===========================================================  ===========================================================  =================================================
 
+Clock gating in synthesis
+-------------------------
+
+For release 1.1, synthesis was tried with a clock gate for every group of at
+least four registers that share a clock and an enable (Yosys ``clockgate``
+ahead of flip-flop mapping, the sampler left out), to stop 1,684 registers
+with an enable from being clocked every cycle. The change was reviewed from
+the requirements and the changed clock and floorplan sections of the
+specification, by reading its netlist and its first databases. It was not
+adopted: trial runs g2 and g3 ended the tree stage at -0.485 and -0.413 ns on
+the ray fit, whose mapping changed with the netlist (``runs/r14_ties_and_clock_tree.rst``).
+The findings stand open for a later attempt.
+
+=====  ========  ===========================================================  ===========================================================  =================================================
+id     severity  failing case                                                 fix                                                          covered by
+=====  ========  ===========================================================  ===========================================================  =================================================
+DR-31  high      The bands are sized from cell area by unit. Gating took      Freeze the band heights with the outline, and keep the       a pin and macro comparison against release 1.0 in
+                 17,000 um2 of hold logic out of band B, so rows R2 and R3    derived split as a report only.                              the floorplan check, seen to fail on g3
+                 and 132 of the 159 pins moved 7.56 um north.
+DR-32  medium    With the hold muxes gone, synthesis mapped the ray fit up    Take a variant through routing before the specification      sign-off setup, both modes
+                 to 0.67 ns slower, even with the sampler left ungated.       states the fix.
+DR-33  medium    The saving is estimated, not measured: the newly gated       Measure on a routed variant with ``scripts/power_table.py``. sign-off power and goals
+                 flops drew 8.6 mW in r13, against about 225 added gate
+                 copies, which leaves about 63 to 64 mW.
+DR-34  low       Some gated groups are enabled nearly every cycle (column     Leave them out, or choose gates by measured enable duty.     the enable-duty table of ``scripts/power_table.py``
+                 and line counters, the ring shift register), so a gate
+                 copy is added for no saving.
+DR-35  low       ``desc_tready`` and ``mask_tready`` end on clock gates       Keep the east port registers on hold muxes, or show what     sign-off clocks (port skew) and slack
+                 clocked 0.41 ns ahead of the mean register arrival.          sign-off counts as a port register.
+DR-36  low       The sampler's exclusion matches by name and would match      Fail synthesis when the exclusion is empty or a gate drives  the synthesis log
+                 nothing after a rename; the floorplan joins every gate's     another gate, and join only tie-driven test enables.
+                 test enable that is not on ``scan_en``, unchecked.
+DR-37  low       The four-state check runs on the RTL and never sees the      Run it on the synthesized netlist too.                       ``scripts/checks/four_state.sh``
+                 new gates, nine of whose enable cones hold flops without a
+                 reset.
+=====  ========  ===========================================================  ===========================================================  =================================================
+
+Found without a problem: scan shift through the new gates (their test enables
+all join ``scan_en``), the clock-domain crossings (no synchronizer stage has an
+enable, and no gate is cascaded), asynchronous resets of gated registers, the
+latch-based cell against glitches, and the gating setup and hold checks of the
+enables (at least 0.86 and 0.32 ns at the tree stage of g2).

@@ -1,19 +1,19 @@
 name,figure,value
 sakata_gfd,bench_stall_cycles,0
 sakata_gfd,bench_tail_cycles,17930
-sakata_gfd,cell_area_um2,1.58223e+06
+sakata_gfd,cell_area_um2,1.48108e+06
 sakata_gfd,core_area_um2,4.46293e+06
 sakata_gfd,die_area_um2,4.55692e+06
-sakata_gfd,excepted_endpoints,3740
+sakata_gfd,excepted_endpoints,3750
 sakata_gfd,exceptions,20
-sakata_gfd,hold_slack_ns,0.005555
+sakata_gfd,hold_slack_ns,0.088801
 sakata_gfd,max_delays_ns,97.142
 sakata_gfd,period_ns,7.142
-sakata_gfd,power_mw,86.6938
-sakata_gfd,setup_slack_ns,0.034563
+sakata_gfd,power_mw,70.274
+sakata_gfd,setup_slack_ns,0.03784
 sakata_gfd,synth_cells,101264
-sakata_gfd,timed_endpoints,60230
-sakata_gfd,wire_length_um,6.45706e+06
+sakata_gfd,timed_endpoints,60237
+sakata_gfd,wire_length_um,6.44805e+06
 sakata_gfd_eco,bench_stall_cycles,0
 sakata_gfd_eco,bench_tail_cycles,17930
 sakata_gfd_eco,cell_area_um2,1.58544e+06
