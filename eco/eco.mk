@@ -6,25 +6,26 @@ ECO_SDC := eco/constraints/sakata_gfd_eco_func.sdc eco/constraints/sakata_gfd_ec
 ECO_SIGNOFF_OUT ?= build/signoff/sakata_gfd_eco
 ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 
-# The ECO is run again when the digest of its inputs changes, as a flow stage is.
+# Each step is run again when the digest of its inputs changes, as a flow stage is.
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl eco/eco_final.tcl \
   $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl flow/scripts/extract.tcl
 INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl eco/eco_final.tcl \
   $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_eco_gds := $(ECO_OUT)/final.def $(STREAM_INPUTS)
 
 .PHONY: eco eco-checks eco-picture
 
 eco: $(ECO_OUT)/final.gds
 
-$(ECO_OUT)/stamps/eco.md5: FORCE $(BASE_OUT)/final.odb
+$(ECO_OUT)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum $(INPUTS_eco) && echo '$(SETTINGS)'; } > $@.new
+	@{ md5sum $(INPUTS_$*) && echo '$(SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_OUT)/stamps/eco_mend.md5: FORCE $(ECO_OUT)/eco_pass3.odb
-	@mkdir -p $(@D)
-	@{ md5sum $(INPUTS_eco_mend) && echo '$(SETTINGS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# An input that is itself built must be brought up to date before the digest is taken.
+$(ECO_OUT)/stamps/eco.md5: $(BASE_OUT)/final.odb
+$(ECO_OUT)/stamps/eco_mend.md5: $(ECO_OUT)/eco_pass3.odb
+$(ECO_OUT)/stamps/eco_gds.md5: $(ECO_OUT)/final.odb
 
 # Three passes of repair and routing, each but the first on the last one's extraction, then the
 # held-wire mend, and the database, DEF, netlists, the SPEF of each corner and the report. A run
@@ -54,12 +55,8 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco_mend.md5
 	@$(call ECO_STAGE,eco_mend,eco/eco_mend.tcl,ECO_PASSES=3)
 	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl,ECO_PASSES=4)
 
-# GDS streamed as the base's is
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb flow/scripts/stream_gds.py
-	@start=$$(date +%s); klayout -zz -rd def_file=$(ECO_OUT)/final.def -rd lefs="$(STREAM_LEFS)" \
-	  -rd gds="$(STREAM_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd top=sakata_gfd -rd out=$@ \
-	  -r flow/scripts/stream_gds.py > $(ECO_OUT)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO_OUT)/logs/eco_gds.log; exit 1; }; \
-	  echo "eco_gds $$(( $$(date +%s) - start )) s" | tee $(ECO_OUT)/logs/eco_gds.time
+$(ECO_OUT)/final.gds: $(ECO_OUT)/stamps/eco_gds.md5
+	$(call STREAM,$(ECO_OUT),eco_gds)
 
 # The ECO's own check against the base, then the base's own checks on the ECO's layout. The grid
 # current check reads the ECO's sign-off run.

@@ -131,14 +131,24 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/9_final.md5
 	$(call RUN_STAGE,9_final,final.tcl)
 
 # GDS by KLayout: the routed DEF with the cells' and SRAMs' own layouts, pins and labels
+# Streamed again when the digest of the DEF, the script, the kit's views or the settings changes.
+# The ECO streams its own DEF with the same rule.
 STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
 STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
-	@start=$$(date +%s); klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(STREAM_LEFS)" \
-	  -rd gds="$(STREAM_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd top=sakata_gfd -rd out=$@ \
-	  -r flow/scripts/stream_gds.py > $(FLOW_OUT)/logs/9_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/9_gds.log; exit 1; }; \
-	  echo "9_gds $$(( $$(date +%s) - start )) s" | tee $(FLOW_OUT)/logs/9_gds.time
+STREAM_MAP := $(PLATFORM_DIR)/sg13g2.map
+STREAM_INPUTS := flow/scripts/stream_gds.py $(STREAM_LEFS) $(STREAM_GDS) $(STREAM_MAP)
+# $(1) folder of final.def, $(2) log name
+STREAM = @start=$$(date +%s); klayout -zz -rd def_file=$(1)/final.def -rd lefs="$(STREAM_LEFS)" \
+  -rd gds="$(STREAM_GDS)" -rd layer_map=$(STREAM_MAP) -rd top=sakata_gfd -rd out=$@ \
+  -r flow/scripts/stream_gds.py > $(1)/logs/$(2).log 2>&1 || { rm -f $@; tail -20 $(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(1)/logs/$(2).time
+
+INPUTS_9_gds := $(FLOW_OUT)/final.def $(STREAM_INPUTS)
+$(FLOW_OUT)/stamps/9_gds.md5: $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/9_gds.md5
+	$(call STREAM,$(FLOW_OUT),9_gds)
 
 # CI: through global placement, then the floorplan and scan check on the placed database
 ci-place: $(FLOW_OUT)/5_global_place.odb
