@@ -2,6 +2,7 @@
 
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
+source eco/eco_route.tcl
 set base_out $::env(BASE_OUT)
 set reports $flow_out/reports
 file mkdir $reports
@@ -455,7 +456,6 @@ foreach inst [$block getInsts] {
 }
 puts "pass $pass: $changed_cells cells new or changed"
 
-set held_wires {}
 if {$changed_cells} {
   # Wires of changed nets
   # A net is routed again when its pins changed or one of its cells was resized or moved. The
@@ -484,68 +484,15 @@ if {$changed_cells} {
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   elapsed "global_route"
 
-  # Clock trunk wires held
-  # The router writes every net with a non-default rule back without its tapers, and in one run it
-  # dropped the segment from the clk pin to the first trunk buffer. The ECO leaves these nets as
-  # they are, so their base wires are kept aside and put back after each routing pass.
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    set scratch [odb::dbNet_create $block eco_held_wire]
-    set copy [odb::dbWire_create $scratch]
-    $copy append [$net getWire]
-    $copy detach
-    odb::dbNet_destroy $scratch
-    lappend held_wires $net $copy
-  }
-  proc restore_held_wires {} {
-    foreach {net copy} $::held_wires {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      [odb::dbWire_create $net] append $copy
-    }
-  }
-  puts "clock trunk nets held: [expr {[llength $held_wires] / 2}]"
+  puts "clock trunk nets held: [hold_trunk_wires]"
 
   # Fill ahead of detailed routing, as in the base flow
   filler_placement $fill_cells
   connect_supplies
 
-  # Detailed routing
-  # An incremental detailed_route can stop with DRT-1231 (a pin without an access point) on a net
-  # that the ECO never touched. The wires of each net named are dropped and the route runs again.
-  proc route_eco {} {
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1} message]
-      set said [utl::teeStringEnd]
-      if {!$failed} break
-      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $said]
-      if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt > 3} {
-        return -code error $message
-      }
-      set dropped 0
-      foreach {line pin} $pins {
-        set split [string last / $pin]
-        if {$split < 0} {
-          set term [$::block findBTerm $pin]
-        } else {
-          set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
-          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-        }
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-          return -code error "DRT-1231 on $pin, which has no net"
-        }
-        set net [$term getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr dropped
-        }
-      }
-      puts "detailed_route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins,\
-        wires of $dropped nets dropped"
-    }
-    restore_held_wires
-  }
-  route_eco
+  # Detailed routing, held wires put back
+  route_with_retry $reports/eco_route_drc.rpt
+  restore_held_wires
   elapsed "detailed_route"
 
   # Antennas
@@ -559,7 +506,8 @@ if {$changed_cells} {
     legalize $settled
     filler_placement $fill_cells
     connect_supplies
-    route_eco
+    route_with_retry $reports/eco_route_drc.rpt
+    restore_held_wires
     incr rounds
     elapsed "antenna round $rounds"
   }
@@ -570,9 +518,7 @@ if {$changed_cells} {
   puts "pass $pass: nothing to mend, routing left as it was"
 }
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
-foreach {net copy} $held_wires {
-  odb::dbWire_destroy $copy
-}
+release_held_wires
 
 # Placement status as in the base, new cells placed
 foreach inst [$block getInsts] {

@@ -1,9 +1,11 @@
-# ECO routing with the clock trunk wires held, for eco/eco_mend.tcl
+# ECO routing with the clock trunk wires held, for the passes and the held-wire mend
 
 # Clock trunk wires held
 # The router writes every net with a non-default rule back without its tapers, and in one run it
 # dropped the segment from the clk pin to the first trunk buffer. The ECO leaves these nets as
 # they are, so their wires are kept aside and put back after each routing pass.
+set ::held_wires {}
+
 proc hold_trunk_wires {} {
   set ::held_wires {}
   foreach net [[ord::get_db_block] getNets] {
