@@ -8,7 +8,8 @@ ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 
 # Each step is run again when the digest of its inputs changes, as a flow stage is.
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl \
-  eco/eco_route.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl flow/scripts/extract.tcl
+  eco/eco_route.tcl flow/scripts/electrical.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl \
+  flow/scripts/extract.tcl
 INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl eco/eco_final.tcl \
   $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_eco_gds := $(ECO_OUT)/final.def $(STREAM_INPUTS)

@@ -2,6 +2,7 @@
 
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
+source flow/scripts/electrical.tcl
 source eco/eco_route.tcl
 set base_out $::env(BASE_OUT)
 set reports $flow_out/reports
@@ -123,12 +124,9 @@ detailed_placement
 # Here diodes are left out of the count and stay where they are. A net still over keeps its most
 # critical loads on its driver, and the loads with the most setup slack move to buffers placed
 # among them.
-set slew_buffer sg13g2_buf_4
+set fanout_buffer sg13g2_buf_4
 set fanout_limit 8
 set fanout_buffers 0
-proc pin_xy {pin} {
-  return [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
-}
 proc setup_slack {pin} {
   set slack [get_property $pin slack_max]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
@@ -162,15 +160,8 @@ proc fix_fanout {} {
       set take [expr {min($limit, $count - $limit + 1, [llength $movable])}]
       set group [lmap entry [lrange $movable 0 [expr {$take - 1}]] {lindex $entry 1}]
       set movable [lrange $movable $take end]
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign [pin_xy $load] load_x load_y
-        set sum_x [expr {$sum_x + $load_x}]
-        set sum_y [expr {$sum_y + $load_y}]
-      }
-      insert_buffer -buffer_cell $::slew_buffer -load_pins $group \
-        -location [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]] \
+      lassign [pins_centre $group] x y
+      insert_buffer -buffer_cell $::fanout_buffer -load_pins $group -location [list [um $x] [um $y]] \
         -buffer_name eco_fanout_${::pass}_$::fanout_buffers -net_name eco_fanout_net_${::pass}_$::fanout_buffers
       incr ::fanout_buffers
       incr inserted
@@ -214,94 +205,21 @@ elapsed "repair_design"
 
 # Slew and capacitance left over
 # repair_design judges a net by its estimate, which on detoured nets reads a third less than the
-# extraction, so it leaves them as they are. Each net still over a limit gets a buffer: beside
-# its driver when the driver itself is over (an SRAM output, say), else a third of the way from
-# the driver to the loads that are over. Placed halfway, one such buffer's input net came out of
-# routing at 0.81 ns.
-set slew_buffers 0
-
+# extraction, so it leaves them as they are. Each net still over a limit gets a buffer, a third of
+# the way from the driver to the loads that are over. Placed halfway, one such buffer's input net
+# came out of routing at 0.81 ns.
 # Buffers are sized by the load that they take over. The drain's clock-gate enables reach gate
 # copies spread over 300 um, and a buf_4 in front of one such group left it at 1.09 ns.
-proc slew_buffer_for {net} {
-  set cap [$net capacitance [sta::find_scene slow] max]
-  if {$cap > 0.25e-12} { return sg13g2_buf_16 }
-  if {$cap > 0.12e-12} { return sg13g2_buf_8 }
-  return $::slew_buffer
-}
+set slew_buffer_sizes {sg13g2_buf_4 0.12e-12 sg13g2_buf_8 0.25e-12 sg13g2_buf_16}
 
-proc fix_electrical {} {
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-  set over [dict create]
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
-      } elseif {[get_ports -quiet $name] ne ""} {
-        dict lappend over [[[sta::sta_to_db_port [get_ports $name]] getNet] getName] {}
-      }
-    }
-  }
-  set inserted 0
-  dict for {name pins} $over {
-    set net [get_nets $name]
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
-      puts "no buffer on clock net $name"
-      continue
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $driver] + [llength $port] != 1} {
-      puts "no buffer on $name: [llength $driver] driving pins, [llength $port] input ports"
-      continue
-    }
-    if {[lsearch -exact $pins {}] >= 0 && [llength $driver]} {
-      # An output port that is over takes the buffer halfway from its driver, with every load.
-      set box [[sta::sta_to_db_net $net] getTermBBox]
-      insert_buffer -buffer_cell [slew_buffer_for $net] -net $net \
-        -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-        -buffer_name eco_slew_${::pass}_$::slew_buffers -net_name eco_slew_net_${::pass}_$::slew_buffers
-      incr ::slew_buffers
-      incr inserted
-      continue
-    }
-    if {[llength $port]} {
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      set box [[sta::sta_to_db_port $port] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } elseif {[lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name $driver]] >= 0} {
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      lassign [pin_xy $driver] x y
-    } else {
-      set loads [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $pins {}] $driver]
-      set sum_x 0
-      set sum_y 0
-      foreach load $loads {
-        lassign [pin_xy $load] load_x load_y
-        set sum_x [expr {$sum_x + $load_x}]
-        set sum_y [expr {$sum_y + $load_y}]
-      }
-      lassign [pin_xy $driver] x y
-      set x [expr {(2.0 * $x + $sum_x / [llength $loads]) / 3}]
-      set y [expr {(2.0 * $y + $sum_y / [llength $loads]) / 3}]
-    }
-    insert_buffer -buffer_cell [slew_buffer_for $net] -load_pins $loads -location [list [um $x] [um $y]] \
-      -buffer_name eco_slew_${::pass}_$::slew_buffers -net_name eco_slew_net_${::pass}_$::slew_buffers
-    incr ::slew_buffers
-    incr inserted
-  }
-  return $inserted
-}
 # Later passes repair to 30 ps under the limit. The nets that they change are only estimated
 # until they are routed, and the router moves some neighbours too, so that in the run before
 # this margin 9 pins came out of the second pass between 0.75 and 0.76 ns.
 if {$pass > 1} {
   set_max_transition [expr {$eco_data_transition - 0.03}] [current_design]
 }
-fix_electrical
-puts "slew buffers: $slew_buffers"
+buffer_electrical $slew_buffer_sizes 2 eco_slew_$pass eco_slew_net_$pass
+puts "slew buffers: $electrical_buffers"
 elapsed "slew left over"
 
 # Delay cells at the pin
@@ -425,7 +343,7 @@ for {set round 1} {$round <= 4} {incr round} {
   connect_supplies
   legalize $base_masters
   set reverted [revert_far_moves]
-  set buffers [expr {[fix_fanout] + [fix_electrical]}]
+  set buffers [expr {[fix_fanout] + [buffer_electrical $slew_buffer_sizes 2 eco_slew_$pass eco_slew_net_$pass]}]
   set padded [pad_hold [concat $sram_inputs [all_registers -edge_triggered -data_pins]]]
   puts "placement round $round: $reverted resized cells back to their size, $buffers fanout and slew\
     buffers, $padded delay cells"
@@ -538,5 +456,5 @@ if {$pass == 1} {
   }
   close $file
 }
-puts "pass $pass: $delay_cells delay cells, $slew_buffers slew buffers"
+puts "pass $pass: $delay_cells delay cells, $electrical_buffers slew buffers"
 elapsed write

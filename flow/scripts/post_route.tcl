@@ -122,7 +122,7 @@ remove_fillers
 est::set_parasitics_src placement
 # Nets over a limit on the extraction are buffered before repair_design, which would estimate
 # them again from their placement.
-puts "electrical buffers: [buffer_electrical $electrical_buffer post_route_electrical]"
+puts "electrical buffers: [buffer_electrical $electrical_buffer 1 post_route_electrical post_route_electrical_net]"
 set_max_transition $eco_data_transition [current_design]
 repair_design -max_utilization $repair_max_utilization
 set_max_transition $data_transition [current_design]
