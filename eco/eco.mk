@@ -8,10 +8,10 @@ ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 
 # Each step is run again when the digest of its inputs changes, as a flow stage is.
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl \
-  eco/eco_route.tcl flow/scripts/electrical.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) flow/scripts/route_layers.tcl \
-  flow/scripts/extract.tcl
-INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl eco/eco_final.tcl \
-  $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
+  eco/eco_route.tcl eco/eco_figures.tcl flow/scripts/electrical.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) \
+  flow/scripts/route_layers.tcl flow/scripts/extract.tcl
+INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl \
+  flow/scripts/final.tcl eco/eco_final.tcl eco/eco_figures.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_eco_gds := $(ECO_OUT)/final.def $(STREAM_INPUTS)
 
 .PHONY: eco eco-checks eco-picture
@@ -49,12 +49,14 @@ $(ECO_OUT)/eco_pass3.odb: $(ECO_OUT)/stamps/eco.md5
 	  EXTRACT_SPEF=$(ECO_OUT)/eco_pass2.spef)
 	@$(call ECO_STAGE,eco_pass3,eco/eco.tcl,ECO_PASS=3)
 
-# The held-wire mend writes eco_pass4.odb, which the final stage reads.
+# The held-wire mend writes eco_pass4.odb, from which the base's final stage writes the ECO's
+# database, DEF, netlists and SPEF, and eco/eco_final.tcl its report.
 $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco_mend.md5
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@rm -f $@
 	@$(call ECO_STAGE,eco_mend,eco/eco_mend.tcl,ECO_PASSES=3)
-	@$(call ECO_STAGE,eco_final,eco/eco_final.tcl,ECO_PASSES=4)
+	@$(call ECO_STAGE,eco_final,flow/scripts/final.tcl,FINAL_FROM=$(ECO_OUT)/eco_pass4.odb \
+	  FINAL_CONSTRAINTS=eco/constraints/sakata_gfd_eco_func.sdc FINAL_REPORT=eco/eco_final.tcl)
 
 $(ECO_OUT)/final.gds: $(ECO_OUT)/stamps/eco_gds.md5
 	$(call STREAM,$(ECO_OUT),eco_gds)

@@ -1,9 +1,10 @@
-# ECO revision: hold and transition repair on the routed base database, in two passes
+# ECO revision: one pass of hold and transition repair on the routed base database
 
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
 source flow/scripts/electrical.tcl
 source eco/eco_route.tcl
+source eco/eco_figures.tcl
 set base_out $::env(BASE_OUT)
 set reports $flow_out/reports
 file mkdir $reports
@@ -36,19 +37,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-# Figures before and after, functional mode
-proc timing_figures {} {
-  foreach corner {slow fast} {
-    dict set figures "setup WNS $corner (ns)" [format %.3f [sta::worst_slack -max -scene $corner]]
-    dict set figures "setup TNS $corner (ns)" [format %.3f [sta::total_negative_slack -max -scene $corner]]
-    dict set figures "hold WNS $corner (ns)" [format %.3f [sta::worst_slack -min -scene $corner]]
-  }
-  dict set figures "slew violations (pins)" [sta::max_slew_violation_count]
-  dict set figures "capacitance violations (pins)" [sta::max_capacitance_violation_count]
-  with_output_to_variable report { report_check_types -max_fanout -violators }
-  dict set figures "fanout violations (pins)" [regexp -all -line {\(VIOLATED\)$} $report]
-  return $figures
-}
+# Figures before the pass
 set before [timing_figures]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_pass$pass.rpt
 dict for {figure value} $before {

@@ -1,46 +1,10 @@
-# ECO revision: final database, netlists, parasitics, and the report against the base
+# ECO revision: report against the base, read by flow/scripts/final.tcl after extraction
 
-source flow/scripts/open.tcl
-source flow/scripts/settings.tcl
-set reports $flow_out/reports
-read_design $flow_out/eco_pass$::env(ECO_PASSES).odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-read_constraints eco/constraints/sakata_gfd_eco_func.sdc
-set_propagated_clock [all_clocks]
-connect_supplies
-
-# Database, layout and netlist
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
-set block [ord::get_db_block]
+source eco/eco_figures.tcl
 set dbu [$block getDbUnitsPerMicron]
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER}} { lappend physical [$master getName] }
-  }
-}
-write_db $flow_out/final.odb
-write_def $flow_out/final.def
-write_verilog -remove_cells $physical $flow_out/final.v
-write_verilog -include_pwr_gnd -remove_cells $physical $flow_out/final_pg.v
-elapsed write
-
-# Parasitics
-extract_corners $flow_out/final.spef
-elapsed extraction
 
 # Timing, functional mode
-foreach corner {slow fast} {
-  dict set after "setup WNS $corner (ns)" [format %.3f [sta::worst_slack -max -scene $corner]]
-  dict set after "setup TNS $corner (ns)" [format %.3f [sta::total_negative_slack -max -scene $corner]]
-  dict set after "hold WNS $corner (ns)" [format %.3f [sta::worst_slack -min -scene $corner]]
-}
-dict set after "slew violations (pins)" [sta::max_slew_violation_count]
-dict set after "capacitance violations (pins)" [sta::max_capacitance_violation_count]
-# sta::max_fanout_violation_count crashed in a test session, so the report is counted.
-with_output_to_variable report { report_check_types -max_fanout -violators }
-dict set after "fanout violations (pins)" [regexp -all -line {\(VIOLATED\)$} $report]
+set after [timing_figures]
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $reports/eco_setup_slow.rpt
 foreach corner {slow fast} {

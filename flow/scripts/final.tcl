@@ -1,11 +1,17 @@
 # Stage 9: final database, netlist, parasitics and the flow's own reports
 
+# The ECO runs this stage on its last pass too: FINAL_FROM names the database, FINAL_CONSTRAINTS
+# the constraints read after the base's, and FINAL_REPORT the script that reports in place of the
+# base's reports.
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
 set reports $flow_out/reports
-read_design $flow_out/9_post_route_2.odb
+read_design [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "$flow_out/9_post_route_2.odb"}]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+if {[info exists ::env(FINAL_CONSTRAINTS)]} {
+  read_constraints $::env(FINAL_CONSTRAINTS)
+}
 set_propagated_clock [all_clocks]
 connect_supplies
 
@@ -27,6 +33,12 @@ elapsed write
 # Parasitics
 extract_corners $flow_out/final.spef
 elapsed extraction
+
+# ECO report, in place of the base's below
+if {[info exists ::env(FINAL_REPORT)]} {
+  source $::env(FINAL_REPORT)
+  exit
+}
 
 # Timing, functional mode
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
