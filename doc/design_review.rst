@@ -171,8 +171,8 @@ DR-31  high      The bands are sized from cell area by unit. Gating took      Fr
                  and 132 of the 159 pins moved 7.56 um north.
 DR-32  medium    With the hold muxes gone, synthesis mapped the ray fit up    Take a variant through routing before the specification      sign-off setup, both modes
                  to 0.67 ns slower, even with the sampler left ungated.       states the fix.
-DR-33  medium    The saving is estimated, not measured: the newly gated       Measure on a routed variant with ``scripts/power_table.py``. sign-off power and goals
-                 flops drew 8.6 mW in r13, against about 225 added gate
+DR-33  medium    The saving is estimated, not measured: the newly gated       Measure on a routed variant with                             sign-off power and goals
+                 flops drew 8.6 mW in r13, against about 225 added gate       ``scripts/power_table.py``.
                  copies, which leaves about 63 to 64 mW.
 DR-34  low       Some gated groups are enabled nearly every cycle (column     Leave them out, or choose gates by measured enable duty.     the enable-duty table of ``scripts/power_table.py``
                  and line counters, the ring shift register), so a gate

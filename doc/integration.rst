@@ -286,6 +286,36 @@ some clock wires beside the changed nets: the own clock-tree check reads
 2.836 ns of insertion and 0.529 ns of skew on ``clk`` in e2, against r13's
 2.835 and 0.530 ns.
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 keeps the function, pins, outline and limits of release 1.0 and
+lowers the power and the cell area. Its base so far is run r14, with shared
+tie cells and smaller clock-tree leaves; the ECO revision is run e3 on r14's
+layout. Against release 1.0:
+
+=====================================  ====================  ====================
+figure                                 1.0 (r13, e2)         1.1 so far (r14, e3)
+=====================================  ====================  ====================
+pins (layer and box of every pin),     as in 1.0             equal, compared on
+macro origins, die outline                                   the routed databases
+power, workload, typical corner        86.7 mW               70.3 mW
+standard-cell area                     1,582,229 um2         1,481,082 um2
+clock insertion, slow corner           2.835 ns              2.852 ns
+clock skew, slow corner                0.530 ns              0.580 ns
+clock-pin slew, typical corner         71 ps                 77 ps
+=====================================  ====================  ====================
+
+The power is of the same workload as above, now 51% in clock buffers and
+gates and 41% in flip-flops. Both release 1.1 targets (65.0 mW and
+1,455,000 um2) are still missed. The timing views of 1.1 have not been built
+yet, so the port timing models of 1.0 are the ones delivered; the clock tree
+is 17 ps longer at its latest sink, so their clock latencies will move
+slightly. The ECO revision e3 added 138 instances (102 slew buffers, no delay
+cell) and resized 21, touching 159 of r14's 75,113 instances (0.21%) with a
+largest move of 4.32 um; its sign-off passes every limit (setup +0.038 ns,
+hold +0.069 ns with 60 ps), with the two goals open.
+
 Sign-off status
 ---------------
 

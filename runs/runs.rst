@@ -32,5 +32,13 @@ r12  RTL 37531a0, flow 787dcae   GDS        -0.140  -0.38   +0.039   0         0
 r13  RTL 37531a0, flow 618a83b   GDS        +0.035  0       +0.006   0         0        1,582,229  r11_r13_setup_closure.rst
 e1   r13, ECO 897a9ba            ECO GDS    +0.028  0       +0.012   n/a       1        1,585,440  e1_e2_eco_on_r13.rst
 e2   r13, ECO d9cb886            ECO GDS    +0.028  0       +0.012   n/a       0        1,585,437  e1_e2_eco_on_r13.rst
+r14  RTL 37531a0, flow 29b1436   GDS        +0.038  0       +0.089   0         0        1,481,082  r14_ties_and_clock_tree.rst
+g1   r14 with clock gates from   tree       -0.474  -0.97   n/a      n/a       not run  n/a        g1_g3_synthesis_clock_gating.rst
+     synthesis, three trials
+g2                               tree       -0.485  -0.95   n/a      n/a       not run  n/a        g1_g3_synthesis_clock_gating.rst
+g3                               tree       -0.413  -1.28   n/a      n/a       not run  n/a        g1_g3_synthesis_clock_gating.rst
+p1   r14 without the placer's    tree       0.000   0       n/a      n/a       not run  n/a        p1_placement_repair.rst
+     kept repair
+e3   r14, ECO 276a096            ECO GDS    +0.038  0       +0.069   n/a       0        1,483,844  e3_eco_on_r14.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 

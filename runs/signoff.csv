@@ -16,16 +16,16 @@ sakata_gfd,timed_endpoints,60237
 sakata_gfd,wire_length_um,6.44805e+06
 sakata_gfd_eco,bench_stall_cycles,0
 sakata_gfd_eco,bench_tail_cycles,17930
-sakata_gfd_eco,cell_area_um2,1.58544e+06
+sakata_gfd_eco,cell_area_um2,1.48384e+06
 sakata_gfd_eco,core_area_um2,4.46293e+06
 sakata_gfd_eco,die_area_um2,4.55692e+06
-sakata_gfd_eco,excepted_endpoints,3740
+sakata_gfd_eco,excepted_endpoints,3752
 sakata_gfd_eco,exceptions,20
-sakata_gfd_eco,hold_slack_ns,0.011596
+sakata_gfd_eco,hold_slack_ns,0.06886
 sakata_gfd_eco,max_delays_ns,97.142
 sakata_gfd_eco,period_ns,7.142
-sakata_gfd_eco,power_mw,86.6947
-sakata_gfd_eco,setup_slack_ns,0.028162
+sakata_gfd_eco,power_mw,70.2769
+sakata_gfd_eco,setup_slack_ns,0.037947
 sakata_gfd_eco,synth_cells,101264
-sakata_gfd_eco,timed_endpoints,60230
-sakata_gfd_eco,wire_length_um,6.44763e+06
+sakata_gfd_eco,timed_endpoints,60238
+sakata_gfd_eco,wire_length_um,6.44099e+06
