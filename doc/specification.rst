@@ -380,8 +380,12 @@ for the release, which is far longer than the three core cycles in which the
 core finishes a capture.
 
 Register banks with a common enable are clock-gated through ``gfd_icg``
-(IHP ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. Every flip-flop is
-a scan flip-flop. The SRAMs' BIST ports are tied inactive and ``A_DLY`` and
+(IHP ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. Synthesis gates
+the other registers that share a clock and an enable with the same cell, in
+groups of at least four, ahead of flip-flop mapping, and the floorplan stage
+joins each such gate's test enable to ``scan_en``. The sampler's registers
+keep their hold multiplexers, because gating them slowed the mapped ray fit by
+0.67 ns. Every flip-flop is a scan flip-flop. The SRAMs' BIST ports are tied inactive and ``A_DLY`` and
 ``B_DLY`` are tied high, as their datasheet requires.
 
 Floorplan
@@ -437,7 +441,9 @@ driver a buffered H on the same double-width rule runs along the middle of
 the band to four taps, one for each strip of about 650 um, and the tree
 builder works below each tap only. Every clock gate is copied for each group
 of at most 8 of its flip-flops within 150 um, placed at the group's centre,
-and drives its group through one 8x buffer. Each SRAM clock pin gets two 8x
+and drives its group through one 8x buffer. Below the taps the builder's
+levels are 16x buffers. Its leaves drive up to 8 flip-flops within 60 um
+through a 4x buffer, or up to 8 gate copies within 150 um through an 8x one. Each SRAM clock pin gets two 8x
 buffers beside it, which match the gate and buffer ahead of the flops.
 
 The budget at the slow corner (maximum RC) is 3.0 ns of insertion and 0.6 ns

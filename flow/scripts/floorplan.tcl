@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# Clock gates from synthesis
+# Their SCE comes tied low, and joins scan_en here, so that the shift mode clocks their registers.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set joined_gates 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$sce getNet] eq $scan_enable} continue
+  $sce disconnect
+  $sce connect $scan_enable
+  incr joined_gates
+}
+puts "Clock gates from synthesis joined to scan_en: $joined_gates"
+
 # Tie cells and synthesis buffers
 # Every flop without a reset has its RESET_B tied high, so the single tie cell from synthesis
 # gets one copy for each load before the buffers go.
@@ -60,6 +73,12 @@ set core_h [expr {round(($die_h - 2 * $my) / $row_h) * $row_h}]
 set core_w [expr {round(($a * $die_h - 2 * $mx) / $site_w) * $site_w}]
 set die_w [expr {$core_w + 2 * $mx}]
 set die_h [expr {$core_h + 2 * $my}]
+# The outline was frozen with the RTL. Later netlists, with clock gates from synthesis, are placed
+# in it and only report the outline that they would derive.
+set derived_core [list $core_w $core_h]
+lassign $frozen_core core_w core_h
+set die_w [expr {$core_w + 2 * $mx}]
+set die_h [expr {$core_h + 2 * $my}]
 set utilization [expr {($scan_area + $macro_area) / ($core_w * $core_h)}]
 
 puts "Floorplan derivation"
@@ -68,7 +87,8 @@ puts [format "  flops                 %7d" $flop_count]
 puts [format "  standard cells        %7d, %9.0f um2 with scan flops" $cell_count $scan_area]
 puts [format "  macros                %7d, %9.0f um2" $macro_count $macro_area]
 puts [format "  core needed at %.0f%%    %9.0f um2" [expr {100 * $target_utilization}] $core_need]
-puts [format "  core                  %.2f x %.2f um (%.0f um2)" $core_w $core_h [expr {$core_w * $core_h}]]
+puts [format "  core as derived       %.2f x %.2f um" {*}$derived_core]
+puts [format "  core, frozen          %.2f x %.2f um (%.0f um2)" $core_w $core_h [expr {$core_w * $core_h}]]
 puts [format "  die                   %.2f x %.2f um, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts [format "  utilization           %.2f%%" [expr {100 * $utilization}]]
 

@@ -2,6 +2,8 @@
 
 # Floorplan
 set target_utilization 0.53
+# Core frozen with the RTL at 37531a0 (53% of the scan-mapped cells and macros)
+set frozen_core {2594.88 1719.90}
 set die_aspect 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
