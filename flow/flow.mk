@@ -37,8 +37,8 @@ SYNTH_GATES_AT := \# Technology mapping of flip-flops
 # Inputs of each stage. A stage is redone when the digest of its inputs changes, so a stage
 # that writes the same database as before stops the rebuild there.
 COMMON_TCL := flow/scripts/open.tcl flow/scripts/settings.tcl
-INPUTS_1_synth := $(FLOW_RTL) flow/config.mk flow/scripts/synth_gates.tcl $(ORFS_SYNTH)
-INPUTS_2_floorplan := $(FLOW_OUT)/1_synth.odb flow/scripts/floorplan.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_1_synth := $(FLOW_RTL) flow/config.mk flow/scripts/synth_gates.tcl flow/scripts/gate_hold.cc $(ORFS_SYNTH)
+INPUTS_2_floorplan := $(FLOW_OUT)/1_synth.odb $(FLOW_OUT)/reports/1_synth_gates.txt flow/scripts/floorplan.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_3_scan := $(FLOW_OUT)/2_floorplan.odb flow/scripts/scan_replace.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_4_pdn := $(FLOW_OUT)/3_scan.odb flow/scripts/pdn.tcl $(COMMON_TCL)
 INPUTS_5_global_place := $(FLOW_OUT)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
@@ -91,7 +91,10 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	@test "$$(grep -cx '$(SYNTH_GATES_AT)' $(ORFS_SYNTH))" = 1 \
 	  || { echo "$(ORFS_SYNTH): no single line '$(SYNTH_GATES_AT)' to put the clock gate pass before"; exit 1; }
-	sed '/^$(SYNTH_GATES_AT)$$/i source $(abspath flow/scripts/synth_gates.tcl)' $(ORFS_SYNTH) > $(FLOW_OUT)/synth.tcl
+	yosys-config --build $(FLOW_OUT)/gate_hold.so flow/scripts/gate_hold.cc > $(FLOW_OUT)/logs/1_synth_plugin.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/1_synth_plugin.log; exit 1; }
+	sed -e '/^$(SYNTH_GATES_AT)$$/i plugin -i $(abspath $(FLOW_OUT)/gate_hold.so)' \
+	  -e '/^$(SYNTH_GATES_AT)$$/i source $(abspath flow/scripts/synth_gates.tcl)' $(ORFS_SYNTH) > $(FLOW_OUT)/synth.tcl
 	$(ORFS_MAKE) clean_synth > /dev/null
 	@start=$$(date +%s); $(ORFS_MAKE) synth > $(FLOW_OUT)/logs/1_synth_orfs.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/1_synth_orfs.log; exit 1; }; \
@@ -100,6 +103,7 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_OUT)/1_synth.v
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/sakata_gfd/base/synth_stat.txt $(FLOW_OUT)/reports/1_synth_stat.txt
 	cp $(ORFS_WORK)/logs/ihp-sg13g2/sakata_gfd/base/1_2_yosys.log $(FLOW_OUT)/logs/1_synth.log
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/sakata_gfd/base/synth_gates.txt $(FLOW_OUT)/reports/1_synth_gates.txt
 
 # Stages 2 to 9 in OpenROAD
 RUN_STAGE = @mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports; start=$$(date +%s); \
