@@ -4,6 +4,9 @@
 set target_utilization 0.53
 # Core frozen with the RTL at 37531a0 (53% of the scan-mapped cells and macros)
 set frozen_core {2594.88 1719.90}
+# Band heights in rows, frozen with the outline, so that the macro rows and the pins beside the
+# bands stay where release 1.0 has them. Band B takes the rest (140 rows).
+set frozen_band_rows {A 131 C 16}
 set die_aspect 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
