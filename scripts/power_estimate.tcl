@@ -6,7 +6,9 @@ exec openroad -no_init -no_splash -threads 2 -exit "$0"
 # (FOLDER/activity/activity.tcl, its power/ports.sdc and macro views). Pins are matched by name, so
 # cells that the other netlist lacks take the default activity: judge tree-stage variants of one
 # netlist against each other, not against sign-off. ESTIMATE_SWAP holds pairs of an instance
-# pattern and a buffer to put in place before the estimate.
+# pattern and a buffer to put in place before the estimate. ESTIMATE_DUTY names a file of flops
+# behind clock gates that the workload's netlist lacked, one flop and its enable duty per line
+# (scripts/enable_duty.py).
 
 proc fail {message} {
   puts "power-estimate: $message"
@@ -54,6 +56,41 @@ source ports.sdc
 cd $here
 source $signoff/activity/activity.tcl
 
+# Clocks behind gates that the workload's netlist lacked
+# Their pins take no activity by name. Every pin from the gate to the flop's clock, through the
+# leaf buffers, gets the flop's clock rate in the workload times the enable duty, and half the
+# duty as its share of time high.
+set duty_flops 0
+if {[info exists ::env(ESTIMATE_DUTY)]} {
+  if {![file readable $::env(ESTIMATE_DUTY)]} { fail "$::env(ESTIMATE_DUTY) is missing" }
+  set file [open $::env(ESTIMATE_DUTY)]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line flop duty
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $flop]]
+    if {[llength $cell] != 1} { fail "no single flop $flop" }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    if {![info exists ::so::activity($flop.CLK)]} { fail "the workload has no clock activity for $flop" }
+    set clock_rate [lindex $::so::activity($flop.CLK) 0]
+    set activity [list [expr {$clock_rate * $duty}] [expr {0.5 * $duty}]]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      sta::set_power_pin_activity $pin {*}$activity
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} { fail "clock of $flop has no single driver" }
+      sta::set_power_pin_activity $driver {*}$activity
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[string match *slgcp* $master]} break
+      if {![string match sg13g2_buf* $master]} { fail "clock of $flop passes $master" }
+      set pin [get_pins -of_objects $inst -filter "name == A"]
+    }
+    if {![string match *slgcp* $master]} { fail "clock of $flop reaches no gate" }
+    incr duty_flops
+  }
+}
+
 # Classes by instance name and cell
 set classes {trunk leaf level gate_leaf sram_buffer skew gate flop sram other}
 foreach class $classes {
@@ -88,7 +125,7 @@ foreach inst [sta::network_leaf_instances] {
   set power($class) [expr {$power($class) + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
 }
 
-puts "power-estimate: [file tail $::env(ESTIMATE_ODB)], $swapped buffers swapped"
+puts "power-estimate: [file tail $::env(ESTIMATE_ODB)], $swapped buffers swapped, $duty_flops gated clocks set by duty"
 set total 0.0
 foreach class $classes {
   puts [format "  %-12s %7d %9.3f mW" $class $count($class) [expr {$power($class) * 1e3}]]
