@@ -37,6 +37,8 @@ g1   r14 with clock gates from   tree       -0.474  -0.97   n/a      n/a       n
      synthesis, three trials
 g2                               tree       -0.485  -0.95   n/a      n/a       not run  n/a        g1_g3_synthesis_clock_gating.rst
 g3                               tree       -0.413  -1.28   n/a      n/a       not run  n/a        g1_g3_synthesis_clock_gating.rst
+g4   r14 with clock gates from   tree       0.000   0       n/a      n/a       not run  n/a        g4_synthesis_clock_gating.rst
+     synthesis, hold muxes kept
 p1   r14 without the placer's    tree       0.000   0       n/a      n/a       not run  n/a        p1_placement_repair.rst
      kept repair
 e3   r14, ECO 276a096            ECO GDS    +0.038  0       +0.069   n/a       0        1,483,844  e3_eco_on_r14.rst
