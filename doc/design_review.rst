@@ -160,8 +160,9 @@ with an enable from being clocked every cycle. The change was reviewed from
 the requirements and the changed clock and floorplan sections of the
 specification, by reading its netlist and its first databases. It was not
 adopted: trial runs g2 and g3 ended the tree stage at -0.485 and -0.413 ns on
-the ray fit, whose mapping changed with the netlist (``runs/r14_ties_and_clock_tree.rst``).
-The findings stand open for a later attempt.
+the ray fit, whose mapping changed with the netlist
+(``runs/g1_g3_synthesis_clock_gating.rst``). The second version (g4, below)
+answers DR-31, DR-35 and DR-36.
 
 =====  ========  ===========================================================  ===========================================================  =================================================
 id     severity  failing case                                                 fix                                                          covered by
@@ -192,3 +193,70 @@ all join ``scan_en``), the clock-domain crossings (no synchronizer stage has an
 enable, and no gate is cascaded), asynchronous resets of gated registers, the
 latch-based cell against glitches, and the gating setup and hold checks of the
 enables (at least 0.86 and 0.32 ns at the tree stage of g2).
+
+Clock gating in synthesis, second version
+-----------------------------------------
+
+The second version (trial g4, merged with the packed clock groups of r15 as
+run r16) keeps the hold multiplexers beside the new gates, so that ABC maps
+the logic as before, leaves out the groups enabled on most cycles, the east
+ports and the registers behind RTL gates, and freezes the band heights with
+the outline. It was reviewed from the requirements, the architecture and the
+changed specification, by reading the change and by runs on g4's and r14's
+databases: the four-state bench on both synthesized netlists, the scan shift
+check and a gating and port-register timing script on g4's tree stage, the
+floorplan comparison on r16's floorplan, and a Yosys equivalence proof of the
+gate with its kept multiplexer on a test module (with a negative control). No
+routed run of the change existed at the time.
+
+Status of the first version's findings: DR-31 fixed (r16's pins, macros and
+die equal release 1.0's), its CI coverage open (DR-45); DR-32 open until a
+routed run; DR-33 open (DR-41); DR-34 partly fixed (DR-41); DR-35 fixed at
+the tree stage (no gate enable in the fanout of ``desc_tready`` or
+``mask_tready``); DR-36 fixed, with the residue in DR-42; DR-37 open (DR-40).
+
+=====  ========  ===========================================================  ===========================================================  =================================================
+id     severity  failing case                                                 fix                                                          covered by
+=====  ========  ===========================================================  ===========================================================  =================================================
+DR-38  medium    The g4 figures were made on r14's tree, without r15's        Record r16 as a run of its own and quote only its figures    r16 run record and sign-off
+                 packed groups and sized gate leaves. r16 is the first        for the merged flow.
+                 build with both.
+DR-39  low       Documents lag the change: the specification's one 8x         Correct the paragraphs, and say how the SRAM pins match the  reading, r16 record
+                 buffer per gate group, a settings comment on RTL-only        smaller leaves.
+                 gates, the README's utilization (53.10% in r16) and the
+                 interface's ``scan_mode`` as gate control.
+DR-40  medium    The four-state bench on ``1_synth.v`` stops on 14            Give the check a netlist mode that judges control outputs    ``scripts/checks/four_state.sh`` on the netlist
+                 transferred beats of unknown data on r14's netlist as on     only, or find the source of the unknown data first.
+                 g4's, so DR-37's fix fails as written. The gates add no
+                 unknown.
+DR-41  medium    73 of the 90 gated groups (908 of 1,269 flops) have only a   Read each gate's duty from the gated netlist's own activity  r16 sign-off power, duty table from GATE pins
+                 lower bound of their enable duty, so their inclusion is      (its GATE pin), and take the power from sign-off.
+                 unproved and the estimate optimistic (63.3 to 68.4 mW
+                 against 65.0).
+DR-42  low       The exclusions match instance names. A register added on     Check in synthesis that no gate enable lies in the fanout    the synthesis log
+                 the ``tready`` path outside the named units would be gated   of ``desc_tready`` or ``mask_tready``, seen to fail once.
+                 without a message.
+DR-43  low       The Yosys plugin makes a C++ compiler and the Yosys headers  Build it with the ``yosys-config`` of the flow's Yosys,      CI synthesis, stamp file
+                 build inputs. No stamp names the compiler, and               stop on a version mismatch, stamp the compiler and list
+                 ``yosys-config`` is taken from PATH.                         both in the README.
+DR-44  low       The plugin's reset priority is right only because the        Unmap the enables of such flops ahead of ``clockgate``.      the synthesis log
+                 installed Yosys does not gate flops whose synchronous
+                 reset overrides the enable (6 in the design).
+DR-45  low       The pin and macro comparison needs a reference database      Commit release 1.0's pin and macro table with its generator  CI floorplan check
+                 that CI lacks.                                               and check against it, seen to fail on g3.
+DR-46  low       Useful skew put ``u_mask.u_port.word[7]`` 0.292 ns after     Leave port registers out of useful skew.                     sign-off clocks (port skew) on r16
+                 the mean clock arrival at g4's tree stage (limit 0.5 ns).
+DR-47  low       The specification states the kept multiplexers as the fix    Land that text with a routed record, or mark it pending.     sign-off setup, both modes
+                 before any routed run (DR-32's own fix).
+DR-48  low       Kept multiplexers and new gate copies add about 7,300 um2    State the trade with r16's figures and find the area         sign-off ``cell_area_um2`` on r16
+                 at the tree stage, against the area goal.                    elsewhere.
+=====  ========  ===========================================================  ===========================================================  =================================================
+
+Found without a problem: scan shift through the new gates (9 chains, 12,706
+flops), capture with the kept multiplexers, equivalence as sign-off judges it
+(the gated enable is redundant beside the kept multiplexer), the clock-domain
+crossings and resets (no synchronizer stage is gated, and only flops whose
+synchronous reset acts when enabled are gated), the gating checks at the tree
+stage (setup +0.14 ns, hold +0.29 ns), the port registers other than
+``word[7]``, r16's floorplan against release 1.0's, and the repeatability of
+synthesis.
