@@ -380,18 +380,8 @@ for the release, which is far longer than the three core cycles in which the
 core finishes a capture.
 
 Register banks with a common enable are clock-gated through ``gfd_icg``
-(IHP ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. Synthesis gates
-the other registers that share a clock and an enable with the same cell, in
-groups of at least four, ahead of flip-flop mapping, and the floorplan stage
-joins each such gate's test enable to ``scan_en``. These registers keep their
-hold multiplexers as well, so that the logic mapped around them is the same
-as without the gates. Without the multiplexers the mapped ray fit came out up
-to 0.67 ns slower. Synthesis leaves out the registers that are enabled on most
-cycles (the pixel input's beat counters, the front end's column sums, the run
-scan's per-beat registers and the ring's shift register), the east ports, so
-that ``desc_tready`` and ``mask_tready`` end on registers only, and registers
-behind a ``gfd_icg``, so that no gate is clocked by another. Every flip-flop
-is a scan flip-flop. The SRAMs' BIST ports are tied inactive and ``A_DLY`` and
+(IHP ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. Every flip-flop is
+a scan flip-flop. The SRAMs' BIST ports are tied inactive and ``A_DLY`` and
 ``B_DLY`` are tied high, as their datasheet requires.
 
 Floorplan
@@ -403,10 +393,7 @@ cells and macros over the core. At 64 labels the cells take 1.262 mm2 with
 scan flip-flops and the 15 SRAMs 1.104 mm2, so the core needs
 2.366 / 0.53 = 4.46 mm2, which at 1.5:1 is 2595 x 1720 um. With margins of
 10.08 um east and west and 11.34 um north and south (whole sites and rows),
-the die is 2615.04 x 1742.58 um. This outline is frozen with the RTL, and
-with it the heights of band A (131 rows, 495.18 um) and band C (16 rows,
-60.48 um), so that the macro rows and the pins beside the bands stay in
-place when the netlist changes. The
+the die is 2615.04 x 1742.58 um. This outline is frozen with the RTL. The
 earlier estimate of 1.214 mm2 of cells gave 2588 x 1724 um, and the RTL before
 its last change 2614.08 x 1742.58 um.
 
@@ -450,9 +437,7 @@ driver a buffered H on the same double-width rule runs along the middle of
 the band to four taps, one for each strip of about 650 um, and the tree
 builder works below each tap only. Every clock gate is copied for each group
 of at most 8 of its flip-flops within 150 um, placed at the group's centre,
-and drives its group through one 8x buffer. Below the taps the builder's
-levels are 16x buffers. Its leaves drive up to 8 flip-flops within 60 um
-through a 4x buffer, or up to 8 gate copies within 150 um through an 8x one. Each SRAM clock pin gets two 8x
+and drives its group through one 8x buffer. Each SRAM clock pin gets two 8x
 buffers beside it, which match the gate and buffer ahead of the flops.
 
 The budget at the slow corner (maximum RC) is 3.0 ns of insertion and 0.6 ns

@@ -28,17 +28,13 @@ export FLOW_RTL
 ORFS_WORK := $(abspath $(FLOW_OUT)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sakata_gfd/base
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-  WORK_HOME=$(ORFS_WORK) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=$(NUM_CORES) SYNTH_SCRIPT=$(abspath $(FLOW_OUT)/synth.tcl)
-
-# Synthesis script: the platform flow's, with the clock gate pass ahead of flip-flop mapping
-ORFS_SYNTH := $(FLOW_HOME)/scripts/synth.tcl
-SYNTH_GATES_AT := \# Technology mapping of flip-flops
+  WORK_HOME=$(ORFS_WORK) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=$(NUM_CORES)
 
 # Inputs of each stage. A stage is redone when the digest of its inputs changes, so a stage
 # that writes the same database as before stops the rebuild there.
 COMMON_TCL := flow/scripts/open.tcl flow/scripts/settings.tcl
-INPUTS_1_synth := $(FLOW_RTL) flow/config.mk flow/scripts/synth_gates.tcl flow/scripts/gate_hold.cc $(ORFS_SYNTH)
-INPUTS_2_floorplan := $(FLOW_OUT)/1_synth.odb $(FLOW_OUT)/reports/1_synth_gates.txt flow/scripts/floorplan.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_1_synth := $(FLOW_RTL) flow/config.mk
+INPUTS_2_floorplan := $(FLOW_OUT)/1_synth.odb flow/scripts/floorplan.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_3_scan := $(FLOW_OUT)/2_floorplan.odb flow/scripts/scan_replace.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_4_pdn := $(FLOW_OUT)/3_scan.odb flow/scripts/pdn.tcl $(COMMON_TCL)
 INPUTS_5_global_place := $(FLOW_OUT)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
@@ -89,12 +85,6 @@ $(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_post_route_2.odb
 $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
 	@test -n "$(FLOW_RTL)" || { echo "no sources: design.json has no files and FLOW_RTL is empty"; exit 1; }
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	@test "$$(grep -cx '$(SYNTH_GATES_AT)' $(ORFS_SYNTH))" = 1 \
-	  || { echo "$(ORFS_SYNTH): no single line '$(SYNTH_GATES_AT)' to put the clock gate pass before"; exit 1; }
-	yosys-config --build $(FLOW_OUT)/gate_hold.so flow/scripts/gate_hold.cc > $(FLOW_OUT)/logs/1_synth_plugin.log 2>&1 \
-	  || { tail -20 $(FLOW_OUT)/logs/1_synth_plugin.log; exit 1; }
-	sed -e '/^$(SYNTH_GATES_AT)$$/i plugin -i $(abspath $(FLOW_OUT)/gate_hold.so)' \
-	  -e '/^$(SYNTH_GATES_AT)$$/i source $(abspath flow/scripts/synth_gates.tcl)' $(ORFS_SYNTH) > $(FLOW_OUT)/synth.tcl
 	$(ORFS_MAKE) clean_synth > /dev/null
 	@start=$$(date +%s); $(ORFS_MAKE) synth > $(FLOW_OUT)/logs/1_synth_orfs.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/1_synth_orfs.log; exit 1; }; \
@@ -103,7 +93,6 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_OUT)/1_synth.v
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/sakata_gfd/base/synth_stat.txt $(FLOW_OUT)/reports/1_synth_stat.txt
 	cp $(ORFS_WORK)/logs/ihp-sg13g2/sakata_gfd/base/1_2_yosys.log $(FLOW_OUT)/logs/1_synth.log
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/sakata_gfd/base/synth_gates.txt $(FLOW_OUT)/reports/1_synth_gates.txt
 
 # Stages 2 to 9 in OpenROAD
 RUN_STAGE = @mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports; start=$$(date +%s); \

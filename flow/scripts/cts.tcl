@@ -54,7 +54,7 @@ foreach gate $original_gates {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
   if {![llength $sinks]} continue
-  set groups [split_sinks $sinks $gate_group_size $gate_cluster_diameter 1]
+  set groups [split_sinks $sinks $gate_group_size $gate_cluster_diameter]
   place_at_centre $gate [lindex $groups 0]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$gate_copies"]
@@ -80,6 +80,7 @@ puts "Clock gates: [llength $original_gates], copies: $gate_copies"
 # The tree builder put a root buffer and a branch of two more under every gate, even one with four
 # flops, so three buffers stood between a gate and its flops. Each gate now drives its group through
 # a single buffer, and the builder leaves these nets alone (see the tree below).
+set gate_leaf_master [$db findMaster $gate_leaf_buffer]
 set hand_built_nets {}
 set leaf_buffers 0
 foreach gate [$block getInsts] {
@@ -91,11 +92,7 @@ foreach gate [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {![llength $loads]} continue
-  lassign [sink_spread $loads] dx dy
-  foreach {most reach cell} $gate_leaf_buffers {
-    if {[llength $loads] <= $most && max($dx, $dy) <= $reach * $dbu} break
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $cell] clock_leaf_$leaf_buffers]
+  set buffer [odb::dbInst_create $block $gate_leaf_master clock_leaf_$leaf_buffers]
   set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $gated_net
@@ -470,14 +467,9 @@ elapsed repair_timing_setup
 # Two passes of one buffer each (about 0.1 ns apiece at the slow corner). Endpoints within 0.3 ns
 # at this stage came out of routing up to 0.25 ns worse in run r12.
 source flow/scripts/useful_skew.tcl
-set latest_clock 0
-foreach pin [all_registers -clock_pins] {
-  set latest_clock [expr {max($latest_clock, [get_property $pin arrival_max_rise])}]
-}
-puts [format "latest register clock before useful skew: %.3f ns" $latest_clock]
 set skew_buffers 0
 foreach pass {1 2} {
-  incr skew_buffers [useful_skew $skew_buffer 0.3 0.4 0.2 [expr {$latest_clock - $skew_buffer_delay}]]
+  incr skew_buffers [useful_skew $skew_buffer 0.3 0.4 0.2]
 }
 puts "useful skew buffers: $skew_buffers"
 connect_supplies

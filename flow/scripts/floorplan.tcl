@@ -9,37 +9,6 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Clock gates from synthesis
-# Synthesis ties their SCE low. Each is joined to scan_en here, so that the shift mode clocks their
-# registers. Any other SCE must already be on scan_en.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set joined_gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set sce [$inst findITerm SCE]
-  set net [$sce getNet]
-  if {$net eq $scan_enable} continue
-  set tied 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
-    }
-  }
-  if {!$tied} {
-    utl::error FLW 17 "[$inst getName]/SCE is neither on scan_en nor tied low"
-  }
-  $sce disconnect
-  $sce connect $scan_enable
-  incr joined_gates
-}
-set gate_table [open $flow_out/reports/1_synth_gates.txt]
-set synth_gates [llength [regexp -all -inline -line {^  \S} [read $gate_table]]]
-close $gate_table
-puts "Clock gates from synthesis joined to scan_en: $joined_gates of $synth_gates"
-if {$joined_gates != $synth_gates} {
-  utl::error FLW 18 "synthesis inserted $synth_gates clock gates, $joined_gates had a tied SCE"
-}
-
 # Tie cells and synthesis buffers
 # Every flop without a reset has its RESET_B tied high, so the single tie cell from synthesis
 # gets one copy for each load before the buffers go.
@@ -91,12 +60,6 @@ set core_h [expr {round(($die_h - 2 * $my) / $row_h) * $row_h}]
 set core_w [expr {round(($a * $die_h - 2 * $mx) / $site_w) * $site_w}]
 set die_w [expr {$core_w + 2 * $mx}]
 set die_h [expr {$core_h + 2 * $my}]
-# The outline was frozen with the RTL. Later netlists, with clock gates from synthesis, are placed
-# in it and only report the outline that they would derive.
-set derived_core [list $core_w $core_h]
-lassign $frozen_core core_w core_h
-set die_w [expr {$core_w + 2 * $mx}]
-set die_h [expr {$core_h + 2 * $my}]
 set utilization [expr {($scan_area + $macro_area) / ($core_w * $core_h)}]
 
 puts "Floorplan derivation"
@@ -105,8 +68,7 @@ puts [format "  flops                 %7d" $flop_count]
 puts [format "  standard cells        %7d, %9.0f um2 with scan flops" $cell_count $scan_area]
 puts [format "  macros                %7d, %9.0f um2" $macro_count $macro_area]
 puts [format "  core needed at %.0f%%    %9.0f um2" [expr {100 * $target_utilization}] $core_need]
-puts [format "  core as derived       %.2f x %.2f um" {*}$derived_core]
-puts [format "  core, frozen          %.2f x %.2f um (%.0f um2)" $core_w $core_h [expr {$core_w * $core_h}]]
+puts [format "  core                  %.2f x %.2f um (%.0f um2)" $core_w $core_h [expr {$core_w * $core_h}]]
 puts [format "  die                   %.2f x %.2f um, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts [format "  utilization           %.2f%%" [expr {100 * $utilization}]]
 
@@ -201,22 +163,17 @@ dict for {row insts} $row_macros {
 }
 set free_height [expr {$core_h - $rows_height - 2 * $macro_seam}]
 set total_area [expr {[dict get $band_area A] + [dict get $band_area B] + [dict get $band_area C]}]
-set derived_c [expr {max($min_band_height, $free_height * [dict get $band_area C] / $total_area)}]
-set derived_a [expr {($free_height - $derived_c) * [dict get $band_area A] / ([dict get $band_area A] + [dict get $band_area B])}]
-set derived_a [snap $derived_a $row_h]
-set derived_c [snap $derived_c $row_h]
-# The heights are frozen with the outline. The split that this netlist's cells would give is only
-# reported.
-set band_a [expr {[dict get $frozen_band_rows A] * $row_h}]
-set band_c [expr {[dict get $frozen_band_rows C] * $row_h}]
+set band_c [expr {max($min_band_height, $free_height * [dict get $band_area C] / $total_area)}]
+set band_a [expr {($free_height - $band_c) * [dict get $band_area A] / ([dict get $band_area A] + [dict get $band_area B])}]
+set band_a [snap $band_a $row_h]
+set band_c [snap $band_c $row_h]
 set band_b [expr {$free_height - $band_a - $band_c}]
-set derived_b [expr {$free_height - $derived_a - $derived_c}]
 if {$band_b < $min_band_height} {
   utl::error FLW 13 "band B is only $band_b um high"
 }
 puts "Bands, south to north"
-foreach band {A B C} height [list $band_a $band_b $band_c] derived [list $derived_a $derived_b $derived_c] {
-  puts [format "  %s  %8.0f um2 of cells, %6.1f um high, %6.1f um as derived" $band [dict get $band_area $band] $height $derived]
+foreach band {A B C} height [list $band_a $band_b $band_c] {
+  puts [format "  %s  %8.0f um2 of cells, %6.1f um high" $band [dict get $band_area $band] $height]
 }
 
 # Row positions: R1 on the core's south edge, then band A, R2 and R3 back to back with a seam,

@@ -44,29 +44,10 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
   }
-  # A group takes the net of a member that no other group has taken. Merging nets that already
-  # held several loads could otherwise give two groups one net.
-  set groups [split_sinks $loads $tie_fanout $tie_cluster_diameter 1]
-  set taken [dict create]
-  set added 0
+  set groups [split_sinks $loads $tie_fanout $tie_cluster_diameter]
   foreach group $groups {
-    set shared_net NULL
-    foreach iterm $group {
-      if {![dict exists $taken [[$iterm getNet] getName]]} {
-        set shared_net [$iterm getNet]
-        break
-      }
-    }
-    if {$shared_net eq "NULL"} {
-      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${tie_master}_shared_$added]
-      set shared_net [odb::dbNet_create $block ${tie_master}_shared_net_$added]
-      [$tie getFirstOutput] connect $shared_net
-      lappend ties $tie
-      incr added
-    }
-    dict set taken [$shared_net getName] 1
-    foreach iterm $group {
-      if {[$iterm getNet] eq $shared_net} continue
+    set shared_net [[lindex $group 0] getNet]
+    foreach iterm [lrange $group 1 end] {
       $iterm disconnect
       $iterm connect $shared_net
     }
@@ -82,7 +63,7 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
     odb::dbNet_destroy $net
     incr removed
   }
-  puts "$tie_master: [llength $ties] cells for [llength $loads] loads, [llength $groups] kept, $added added, $removed removed"
+  puts "$tie_master: [llength $ties] cells for [llength $loads] loads, [llength $groups] kept, $removed removed"
 }
 connect_supplies
 

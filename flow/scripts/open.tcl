@@ -156,7 +156,7 @@ proc sink_spread {sinks} {
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-proc split_sinks {sinks size {diameter 0} {packed 0}} {
+proc split_sinks {sinks size {diameter 0}} {
   foreach stack $::stacks {
     lassign $stack y0 y1 seam
     set below {}
@@ -165,7 +165,7 @@ proc split_sinks {sinks size {diameter 0} {packed 0}} {
       if {[lindex [$iterm getAvgXY] 2] < $seam} { lappend below $iterm } else { lappend above $iterm }
     }
     if {[llength $below] && [llength $above]} {
-      return [concat [split_sinks $below $size $diameter $packed] [split_sinks $above $size $diameter $packed]]
+      return [concat [split_sinks $below $size $diameter] [split_sinks $above $size $diameter]]
     }
   }
   lassign [sink_spread $sinks] dx dy
@@ -175,16 +175,9 @@ proc split_sinks {sinks size {diameter 0} {packed 0}} {
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set keyed [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
   set ordered [lmap entry [lsort -integer -index $axis $keyed] {lindex $entry 0}]
-  # Packed, the cut falls on a multiple of size, so that parts fill up to the limit and only the
-  # last is short. Halving 13,413 tied pins at the median left groups of 4 to 8 (3,097 ties).
-  set parts [expr {([llength $ordered] + $size - 1) / $size}]
-  if {$packed && $parts > 1} {
-    set half [expr {($parts + 1) / 2 * $size}]
-  } else {
-    set half [expr {[llength $ordered] / 2}]
-  }
-  return [concat [split_sinks [lrange $ordered 0 $half-1] $size $diameter $packed] \
-    [split_sinks [lrange $ordered $half end] $size $diameter $packed]]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 $half-1] $size $diameter] \
+    [split_sinks [lrange $ordered $half end] $size $diameter]]
 }
 proc place_at_centre {inst sinks} {
   set sum_x 0

@@ -2,11 +2,6 @@
 
 # Floorplan
 set target_utilization 0.53
-# Core frozen with the RTL at 37531a0 (53% of the scan-mapped cells and macros)
-set frozen_core {2594.88 1719.90}
-# Band heights in rows, frozen with the outline, so that the macro rows and the pins beside the
-# bands stay where release 1.0 has them. Band B takes the rest (140 rows).
-set frozen_band_rows {A 131 C 16}
 set die_aspect 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -78,7 +73,7 @@ set dont_use_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_d
 set place_density 0.55
 # Ties are shared after global placement, up to the Liberty's fanout limit within a short reach.
 set tie_fanout 8
-set tie_cluster_diameter 80
+set tie_cluster_diameter 40
 # Timing-driven as well: without it, the worst paths of the first frozen run spread one unit over
 # two bands (the pixel input across R3, the drain up the east side) and their nets came out of
 # routing at 90 to 330 fF.
@@ -109,17 +104,9 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set gate_cluster_diameter 150
 # A gate copy drives its flops through one buffer, so a group is a leaf cluster at the fanout limit.
-# Groups are packed to it (1,633 copies in r14, 1,536 packed).
 set gate_group_size 8
-# Gate leaf buffers by group: most loads, widest spread (um), cell. buf_8 under every gate put
-# 44,000 um2 under groups of 4.3 flops on average in r14. buf_2 under two flops over 100 um apart
-# reached 0.19 ns of clock-pin slew at the slow corner.
-set gate_leaf_buffers {2 60 sg13g2_buf_2 4 150 sg13g2_buf_4 8 150 sg13g2_buf_8}
+set gate_leaf_buffer sg13g2_buf_8
 set skew_buffer sg13g2_buf_8
-# A skew buffer is about 0.1 ns at the slow corner, and no clock pin may pass the latest arrival
-# that the tree had before them. In r14 two of them made u_bilinear's sample[14] the latest sink
-# and left the skew 20 ps inside its limit.
-set skew_buffer_delay 0.1
 set sram_clock_buffer sg13g2_buf_8
 # Two levels of the H along each band, so four taps per band, each over a strip about 650 um wide
 set band_tap_levels 2
