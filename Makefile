@@ -41,7 +41,8 @@ ci:
 # full sign-off of both revisions, each followed by its own checks
 # The base is judged while the ECO is built and judged beside it; the base is judged even when
 # the ECO cannot be built. Each run's output goes to its log, printed when both have ended.
-# SIGNOFF_FLAGS passes flags to both runs, e.g. SIGNOFF_FLAGS=--release.
+# SIGNOFF_FLAGS passes flags to both runs, e.g. SIGNOFF_FLAGS=--release. Sign-off refuses --record
+# beside --release, so the record is written by a run of its own first.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs

@@ -18,7 +18,7 @@ by a gate. The floorplan keeps release 1.0's band heights (band A 131 rows,
 band C 16 rows) with the frozen core. It joins only tied-low test enables to
 ``scan_en``, and it stops unless their count equals the number of gates in
 synthesis's table. The run went from synthesis to ``7_cts.odb`` at 4 threads
-on the flow of branch g4 (RTL 37531a0), in 21 minutes.
+on the flow of commit e0c96e4 (RTL 37531a0), in 21 minutes.
 
 Synthesis tries
 ---------------

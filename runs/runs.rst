@@ -42,5 +42,13 @@ g4   r14 with clock gates from   tree       0.000   0       n/a      n/a       n
 p1   r14 without the placer's    tree       0.000   0       n/a      n/a       not run  n/a        p1_placement_repair.rst
      kept repair
 e3   r14, ECO 276a096            ECO GDS    +0.038  0       +0.069   n/a       0        1,483,844  e3_eco_on_r14.rst
+PK   r14, packed groups          tree       0.000   0       n/a      n/a       not run  n/a        r15_packed_groups_and_skew_cap.rst
+PK3  r14, packed ties, sized     tree       0.000   0       n/a      n/a       not run  n/a        r15_packed_groups_and_skew_cap.rst
+     gate leaves, capped skew
+PK2  PK3 with packed gate        tree       0.000   0       n/a      n/a       not run  n/a        r15_packed_groups_and_skew_cap.rst
+     groups
+r15  RTL 37531a0, flow c3f9309   GDS        -0.153  -1.63   +0.085   0         0        1,456,609  r15_packed_groups_and_skew_cap.rst
+e4   r15, ECO c3f9309            ECO GDS    +0.018  0       +0.065   n/a       not run  n/a        r15_packed_groups_and_skew_cap.rst
+r16  RTL 37531a0, flow 3034c8d   GDS        -0.243  -1.30   n/a      0         not run  1,461,650  r16_gating_on_r15.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
