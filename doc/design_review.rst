@@ -260,3 +260,11 @@ synchronous reset acts when enabled are gated), the gating checks at the tree
 stage (setup +0.14 ns, hold +0.29 ns), the port registers other than
 ``word[7]``, r16's floorplan against release 1.0's, and the repeatability of
 synthesis.
+
+After the review, run r16 was routed (``runs/r16_gating_on_r15.rst``). The
+ray fit met setup there, so DR-32's concern is answered for the ray fit, but
+the layout missed setup by 0.243 ns on the drain's gate enables, which r15
+missed without the gating too. Sign-off's power check alone read 61.02 mW on
+r16 (DR-33, with the duties of its own workload run). DR-39 to DR-48 stay
+open, and the change is not on main's flow.
+

@@ -316,6 +316,14 @@ cell) and resized 21, touching 159 of r14's 75,113 instances (0.21%) with a
 largest move of 4.32 um; its sign-off passes every limit (setup +0.038 ns,
 hold +0.069 ns with 60 ps), with the two goals open.
 
+Two later base runs came closer to the targets but are not delivered, since
+both missed setup. Run r15, with shared ties and clock gate groups packed to
+the fanout limit and smaller gate leaf buffers, read 69.27 mW and
+1,456,609 um2 at sign-off, with 0.534 ns of skew and 112 ps of clock-pin slew.
+Run r16 added clock gates from synthesis on top of it. For the chip, both keep
+release 1.0's pins, macro origins and outline (r16's floorplan was compared
+with 1.0's), and neither changes a port budget.
+
 Sign-off status
 ---------------
 

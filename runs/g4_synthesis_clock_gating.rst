@@ -1,5 +1,5 @@
 g4: clock gates from synthesis with the hold multiplexers kept (trial to the tree stage)
-======================================================================================
+========================================================================================
 
 Trials g1 to g3 (``runs/g1_g3_synthesis_clock_gating.rst``) let Yosys gate the
 registers with an enable and lost 0.41 to 0.49 ns in the ray fit after the

@@ -33,7 +33,8 @@ else:
   for up to four within 150 um, and ``buf_8`` otherwise.
 * A useful-skew buffer goes only where the flop's clock arrives at least
   0.1 ns (one such buffer at the slow corner) before the latest register
-  clock of the tree as built, so that the step never raises insertion or skew.
+  clock of the tree as built, so that the step does not raise insertion or skew
+  at the tree stage.
 
 Trials
 ------
@@ -75,10 +76,10 @@ PK3    packed ties, leaves by size, useful       3.388       0.455     70.5     
 PK2    PK3 with packed gate groups               3.390       0.459     69.6      2,535,431    0.000
 =====  ========================================  ==========  ========  ========  ===========  ============
 
-Packing alone (PK) let the builder's tree in band A spread by 0.1 ns more,
-with the skew led by a band A register behind no useful-skew buffer. With the
-cap, useful skew no longer sets the latest sink, and both PK2 and PK3 come out
-at 0.46 ns of estimated skew. PK2 is taken: its gate groups are 1,536 against
+In PK the latest sink was a band A register, ``u_labeler.u_run_scan.read_total[7]``,
+behind two useful-skew buffers. With the cap it gets one, which leaves it at
+the tree's latest arrival from before useful skew, and both PK2 and PK3 come
+out at 0.46 ns of estimated skew. PK2 is taken: its gate groups are 1,536 against
 1,633, and its leaf buffers 28,258 um2 against 44,061 at the tree stage.
 
 Result
@@ -150,11 +151,12 @@ The area goal is missed by 1,609 um2 (0.11%) and the power goal by
 (27/30, 16/20) and IR included.
 
 Ties came to 1,608 ``tiehi`` and 293 ``tielo`` (3,097 in r14), the gate
-groups to 1,536 copies and 1,771 leaf buffers, 31 useful-skew buffers went in
-and none of them set the latest sink. On the routed layout the own clock-tree
-script reads 2.804 ns of insertion and 0.534 ns of skew at the slow corner
-(r14: 2.852 and 0.580), so the skew now has 66 ps to spare. The latest sink is
-``u_labeler.u_run_scan.read_total[7]``, a band A flop on the builder's tree.
+groups to 1,536 copies and 1,771 leaf buffers, and 31 useful-skew buffers went
+in. On the routed layout the own clock-tree script reads 2.804 ns of
+insertion and 0.534 ns of skew at the slow corner (r14: 2.852 and 0.580), so
+the skew now has 66 ps to spare. The latest sink is
+``u_labeler.u_run_scan.read_total[7]``, behind one useful-skew buffer that the
+cap allowed.
 
 Setup
 -----

@@ -1,5 +1,5 @@
 r16: clock gates from synthesis on r15's flow (trial, not adopted)
-=================================================================
+==================================================================
 
 Run r16 is the second version of clock gating from synthesis (trial g4,
 ``runs/g4_synthesis_clock_gating.rst``) on the flow of r15
@@ -59,10 +59,31 @@ clock gates and copies            235 + 1,633     235 + 1,536     325 + 1,652
 gate leaf buffers                 1,868           1,771           1,977
 standard-cell area (census)       1,481,082 um2   1,456,609 um2   1,461,650 um2
 design area after the tree        2,564,211 um2   2,538,084 um2   2,543,921 um2
-power, workload, typical corner   70.27 mW        69.27 mW        R16_POWER
+power, workload, typical corner   70.27 mW        69.27 mW        61.02 mW
 ================================  ==============  ==============  ==============
 
-R16_POWER_TEXT
+The power is sign-off's power check alone (``signoff run
+signoff/sakata_gfd.toml --only power``, 303 s), on r16's final layout with
+the workload's activity from its own netlist, so the gates' duties are
+measured here, not estimated (DR-33, DR-41). By class (``scripts/power_table.py``):
+
+=====================================  ===============  ===============
+class                                  r15              r16
+=====================================  ===============  ===============
+flip-flops clocked every cycle         4,722, 25.59 mW  3,460, 18.55 mW
+flip-flops, gated                      7,984, 2.90 mW   9,246, 3.16 mW
+clock tree builder leaves              1,009, 14.40 mW  771, 12.05 mW
+clock tree builder levels              413, 12.79 mW    419, 13.02 mW
+clock gates and copies                 1,771, 4.03 mW   1,977, 4.48 mW
+gate leaf buffers                      1,771, 1.00 mW   1,977, 1.14 mW
+all                                    69.27 mW         61.02 mW
+=====================================  ===============  ===============
+
+The 1,262 flops no longer clocked every cycle save 7.0 mW at their clock pins and 2.4 mW in
+the tree's leaves, and their 206 gates and copies with leaf buffers cost
+0.6 mW. This meets the 65.0 mW goal with 4.0 mW to spare, on the workload
+described in the README. The cell area is 6,650 um2 over its goal, since
+the kept multiplexers save nothing.
 
 R16_ECO_TEXT
 
