@@ -85,7 +85,27 @@ the tree's leaves, and their 206 gates and copies with leaf buffers cost
 described in the README. The cell area is 6,650 um2 over its goal, since
 the kept multiplexers save nothing.
 
-R16_ECO_TEXT
+ECO revision on r16 (e5)
+------------------------
+
+The ECO scripts (``make eco`` at 4 threads) were run on r16's layout to see
+whether passes on extracted parasitics close it, as they closed r15's in e4.
+At the start of each pass, on the extraction of the pass before (slow corner
+for setup, fast for hold with the ECO's 60 ps, transitions against its
+0.75 ns):
+
+========  ==========  ==========  ===========
+pass      setup WNS   hold WNS    slew misses
+========  ==========  ==========  ===========
+1         -0.243 ns   +0.071 ns   114 pins
+2         +0.080 ns   +0.069 ns   13 pins
+3         +0.115 ns   +0.069 ns   1 pin
+========  ==========  ==========  ===========
+
+The passes took 1,368, 1,357 and 771 s. The first pass alone took setup from
+-0.243 to +0.080 ns. The held-wire mend and the final stage had not finished
+when this record was written, so e5 has no final figures, no frozen check and
+no sign-off.
 
 Not run on r16: the full sign-off (setup fails in the flow's own extraction,
 which equals sign-off's), the gate-level and scan simulations, the views.
