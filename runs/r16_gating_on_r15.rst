@@ -103,9 +103,11 @@ pass      setup WNS   hold WNS    slew misses
 ========  ==========  ==========  ===========
 
 The passes took 1,368, 1,357 and 771 s. The first pass alone took setup from
--0.243 to +0.080 ns. The held-wire mend and the final stage had not finished
-when this record was written, so e5 has no final figures, no frozen check and
-no sign-off.
+-0.243 to +0.080 ns. After the held-wire mend and the final stage, the ECO's
+own report (flow extraction) reads setup +0.115 ns (TNS 0), hold +0.069 ns
+at the fast corner, no slew miss, 122 instances added and 4 resized, 126 of
+73,945 touched (0.17%), and a largest move of 4.48 um. Its frozen check and
+sign-off were not run.
 
 Not run on r16: the full sign-off (setup fails in the flow's own extraction,
 which equals sign-off's), the gate-level and scan simulations, the views.
