@@ -136,6 +136,7 @@ module sakata_gfd_tb;
 
   int errors = 0;
   logic [63:0] progress_cycle = '0;
+  logic [63:0] test_start_cycle = '0;
 
   bit finishing = 1'b0;
 
@@ -167,7 +168,7 @@ module sakata_gfd_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (cycle > 64'(RUN_LIMIT_CYCLES)) begin
+    if (cycle - test_start_cycle > 64'(RUN_LIMIT_CYCLES)) begin
       $display("ERROR %s cycle %0d: run limit reached", test_name, cycle);
       $display("BENCH FAIL");
       $finish;
@@ -854,12 +855,16 @@ module sakata_gfd_tb;
     return phase - 20.0 * $floor(phase / 20.0);
   endfunction
 
-  task automatic reset_instant();
+  task automatic reset_phase();
     real phase;
-    @(posedge clk);
     #(period_ns / 4.0);
     phase = ring_phase($realtime);
     if (phase < 1.0 || phase > 19.0) #(period_ns / 2.0);
+  endtask
+
+  task automatic reset_instant();
+    @(posedge clk);
+    reset_phase();
   endtask
 
   task automatic ready_deadline_from_now();
@@ -1532,15 +1537,44 @@ module sakata_gfd_tb;
 
   // Main
 
-  initial begin
+  // Bench state that a run leaves behind, cleared before the next one of
+  // the same simulation. Both resets follow at the start of every plan.
+  task automatic restart_bench();
+    stream_ready_upto = 0;
+    packets_whole = 0;
+    packets_dropped = 0;
+    headers_seen = 0;
+    tail_max = 0;
+    stall_cycles = 0;
+    ready_edges_max = 0;
+    pix_ready_ever = 1'b0;
+    ready_mode = '{READY_ALWAYS, READY_ALWAYS};
+    ready_permille = '{500, 500};
+    offered_cycles = '{0, 0};
+    alternate_phase = '{1'b0, 1'b0};
+    burst_left = '{0, 0};
+    burst_on = '{1'b1, 1'b1};
+    ring_model_reset();
+    last_written = CONFIG_DEFAULT;
+    ring_taken = 1'b0;
+    ring_reads = 0;
+    status_compared = 0;
+    scan_mode = 1'b0;
+    default_frame_done = 0;
+    pixels.started_frame = -1;
+    pixels.finished_frame = -1;
+    pixels.current_line = 0;
+    pixels.frame_open = 1'b0;
+    test_start_cycle = cycle;
+    progress_cycle = cycle;
+
+    // the plan's first reset must not meet a falling edge of clk
+    reset_instant();
+  endtask
+
+  task automatic run_test(input bit first);
     bit ok;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
-    rst_n = (test_name == "reset_both");
-    ring_rst_n = (test_name == "reset_both");
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-    pixels.gap_state = 32'h1234_5678 ^ 32'(seed);
+    if (!first) restart_bench();
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     load_case(ok);
@@ -1573,7 +1607,34 @@ module sakata_gfd_tb;
     $display("pix_tready rose at most %0d ring_clk edges after the reset pins rose", ready_edges_max);
     $display("%0d ring reads, status compared in %0d", ring_reads, status_compared);
     $display("%s: %0d frames sent, %0d packets whole, %0d dropped, %0d skipped, %0d cycles", test_name,
-             pixels.finished_frame + 1, packets_whole, packets_dropped, skipped_count, cycle);
+             pixels.finished_frame + 1, packets_whole, packets_dropped, skipped_count, cycle - test_start_cycle);
+  endtask
+
+  // +test takes one run or several, separated by commas, which follow each
+  // other in one simulation
+  initial begin
+    string tests;
+    int from;
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
+    verbose = $test$plusargs("verbose");
+    from = 0;
+    while (from < tests.len() && tests[from] != ",") from++;
+    test_name = tests.substr(0, from - 1);
+    rst_n = (test_name == "reset_both");
+    ring_rst_n = (test_name == "reset_both");
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    pixels.gap_state = 32'h1234_5678 ^ 32'(seed);
+
+    run_test(1'b1);
+    while (from < tests.len()) begin
+      int next;
+      next = from + 1;
+      while (next < tests.len() && tests[next] != ",") next++;
+      test_name = tests.substr(from + 1, next - 1);
+      from = next;
+      run_test(1'b0);
+    end
     finish_run();
   end
 
