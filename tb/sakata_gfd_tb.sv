@@ -1535,6 +1535,133 @@ module sakata_gfd_tb;
     check_status();
   endtask
 
+  // Configuration writes while rst_n is held low. Strobe edges count rising
+  // edges of ring_clk from the last one before rst_n falls, so a strobe at
+  // edge 0 comes just before the fall, and rst_n rises just after edge hold.
+  // A write shifts on the 136 edges before its strobe.
+  localparam int WRITE_EDGES = 137;
+  int held_writes = 0;
+  logic [77:0] held_value [4];
+  int held_strobe [4];
+
+  task automatic held_reset(input int hold, input bit with_ring);
+    longint origin;
+    origin = ring_host.edges + WRITE_EDGES + 8;
+    fork
+      begin
+        for (int i = 0; i < held_writes; i++) begin
+          while (ring_host.edges < origin + held_strobe[i] - WRITE_EDGES) ring_host.next_edge();
+          ring_write(held_value[i]);
+          if (ring_host.strobe_edge != origin + held_strobe[i])
+            fail($sformatf("bench plan: write %0d strobed on edge %0d, planned %0d", i,
+                           ring_host.strobe_edge - origin, held_strobe[i]));
+        end
+      end
+      begin
+        while (ring_host.edges < origin) ring_host.next_edge();
+        reset_instant();
+        rst_n = 1'b0;
+        pixels.frame_open = 1'b0;
+        if (with_ring) begin
+          ring_rst_n = 1'b0;
+          ring_model_reset();
+          #80.0;
+          ring_rst_n = 1'b1;
+        end
+        while (ring_host.edges < origin + hold) ring_host.next_edge();
+        reset_instant();
+        rst_n = 1'b1;
+        ready_deadline_from_now();
+      end
+    join
+  endtask
+
+  // a value that differs from value in threshold, centre, tolerance and
+  // veiling level, with the given lines
+  function automatic logic [77:0] stale_config(input logic [77:0] value, input logic [19:0] threshold,
+                                               input logic [10:0] lines);
+    logic [77:0] result;
+    result = value ^ {16'h0C00, 8'h0B, 11'h0A5, 11'h0C3, 11'h000, 20'h00000, 1'b0};
+    result[20:1] = threshold;
+    result[31:21] = lines;
+    return result;
+  endfunction
+
+  task automatic held_write(input int index, input logic [77:0] value, input int strobe);
+    held_value[index] = value;
+    held_strobe[index] = strobe;
+    held_writes = index + 1;
+  endtask
+
+  // the reset with its writes, then the scene frame at once on the last value
+  task automatic config_in_reset(input int frame, input int hold, input bit with_ring);
+    held_reset(hold, with_ring);
+    offer_after_reset();
+    if (verbose) $display("cycle %0d: scene frame %0d starts, %0d errors so far", cycle, frame, errors);
+    run_frame_expect(frame, SEND_COMPLETE);
+
+    // below the watchdog, so that a frame framed with other lines fails here
+    wait_idle(40000);
+  endtask
+
+  task automatic plan_reset_config();
+    logic [77:0] last;
+    initial_reset();
+    ring_write(with_lines(CONFIG_DEFAULT, 11'd32));
+    wait_arrival(14);
+    wait_pix_ready();
+
+    // two writes in a reset of 400 ring_clk cycles
+    last = scene_config(0);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 138);
+    held_write(1, last, 275);
+    config_in_reset(0, 400, 1'b0);
+
+    // three writes
+    last = scene_config(1);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 138);
+    held_write(1, stale_config(last, 20'hF4000, 11'd32), 275);
+    held_write(2, last, 412);
+    config_in_reset(1, 450, 1'b0);
+
+    // 64 lines, then 32
+    last = scene_config(2);
+    held_write(0, stale_config(last, 20'hF8000, 11'd64), 138);
+    held_write(1, last, 275);
+    config_in_reset(2, 400, 1'b0);
+
+    // The first strobe on the last edge before the fall, the first edge
+    // after it, three edges and two edges away, and the second strobe
+    // 0, 1, 3 and 12 edges before the rise.
+    last = scene_config(3);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 0);
+    held_write(1, last, 137);
+    config_in_reset(3, 137, 1'b0);
+
+    last = scene_config(4);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 1);
+    held_write(1, last, 138);
+    config_in_reset(4, 139, 1'b0);
+
+    last = scene_config(5);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), -3);
+    held_write(1, last, 134);
+    config_in_reset(5, 137, 1'b0);
+
+    last = scene_config(6);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 2);
+    held_write(1, last, 139);
+    config_in_reset(6, 151, 1'b0);
+
+    // a ring reset at the same instant, with its minimum length, and both
+    // writes after it
+    last = scene_config(7);
+    held_write(0, stale_config(last, 20'hF8000, 11'd32), 147);
+    held_write(1, last, 284);
+    config_in_reset(7, 400, 1'b1);
+    check_status();
+  endtask
+
   // Main
 
   // Bench state that a run leaves behind, cleared before the next one of
@@ -1596,6 +1723,7 @@ module sakata_gfd_tb;
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "parity": plan_parity();
+      "reset_config": plan_reset_config();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
