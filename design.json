@@ -81,7 +81,7 @@
       "+test=malformed",
       "+test=short_frames",
       "+test=ring",
-      "+test=reset_core",
+      "+test=reset_core,reset_distance",
       "+test=reset_ring",
       "+test=reset_both,reset_config",
       "+test=parity"

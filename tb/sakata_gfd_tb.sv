@@ -1662,6 +1662,54 @@ module sakata_gfd_tb;
     check_status();
   endtask
 
+  // Minimum core resets d clk edges after the edge that accepts the beat
+  // following a run on line 0 from column 1 to column run_end.
+  int distance_run_end [4] = '{4, 5, 30, 83};
+
+  task automatic reset_after_run(input int frame, input int run_end, input int distance);
+    longint target;
+    target = pixels.beats_accepted + run_end / 2 + 2;
+    fork
+      run_frame_expect(frame, SEND_ABORTED);
+      begin
+        forever begin
+          @(posedge clk);
+          if (pix_tvalid && pix_tready && pixels.beats_accepted == target) break;
+        end
+        repeat (distance) @(posedge clk);
+        reset_phase();
+        if (verbose) $display("cycle %0d: core reset %0d cycles after the run ending at column %0d", cycle, distance,
+                              run_end);
+        rst_n = 1'b0;
+        pixels.frame_open = 1'b0;
+        #(2.0 * period_ns);
+        rst_n = 1'b1;
+        ready_deadline_from_now();
+      end
+    join
+    offer_after_reset();
+    wait_pix_ready();
+  endtask
+
+  // every distance from 0 to 15 for each run end, each reset of the first
+  // run end and the last one of the others followed by a whole frame
+  task automatic plan_reset_distance();
+    initial_reset();
+    ring_write(scene_config(0));
+    wait_arrival(14);
+    wait_pix_ready();
+    for (int f = 0; f < 4; f++) begin
+      for (int d = 0; d < 16; d++) begin
+        reset_after_run(f, distance_run_end[f], d);
+        if (f == 0 || d == 15) begin
+          run_frame_expect(f, SEND_COMPLETE);
+          wait_idle(200000);
+        end
+      end
+    end
+    check_status();
+  endtask
+
   // Main
 
   // Bench state that a run leaves behind, cleared before the next one of
@@ -1724,6 +1772,7 @@ module sakata_gfd_tb;
       "reset_both": plan_reset_both();
       "parity": plan_parity();
       "reset_config": plan_reset_config();
+      "reset_distance": plan_reset_distance();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
