@@ -5,7 +5,9 @@
 // A new exchange starts only after req and the synchronized ack have both been
 // seen low, so the send register never changes while the core may capture it.
 // Both sides act on levels, so after a reset of either one the other side
-// finishes or repeats the exchange from the levels it finds.
+// finishes or repeats the exchange from the levels it finds. A strobe during
+// an outstanding exchange marks its data as stale, and the core does not take
+// a stale capture as its first configuration after a reset.
 module gfd_config_exchange
   import gfd_pkg::*;
 (
@@ -24,6 +26,7 @@ module gfd_config_exchange
   logic    ring_ack;
   logic    ring_ask;
   logic    send_pending;
+  logic    send_newer;
   logic    send_idle;
   logic    send_start;
   logic    config_req;
@@ -32,6 +35,7 @@ module gfd_config_exchange
 
   // core side
   logic    core_req;
+  logic    core_newer;
   logic    config_ack;
   logic    config_ask;
   logic    capture;
@@ -63,13 +67,18 @@ module gfd_config_exchange
   // ring cycles and the core stops capturing within three core cycles.
   assign send_start = send_idle & !ring_ack & (send_pending | ring_ask);
 
+  // Stale flag. A strobe on the start edge or while the request is high means
+  // that the shadow is newer than the send register. The flag falls one edge
+  // after the request, well before the next start.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       send_pending <= 1'b1;
+      send_newer <= 1'b0;
       send_idle <= 1'b0;
       config_req <= 1'b0;
     end else begin
       send_pending <= shadow_written | (send_pending & !send_start);
+      send_newer <= (config_req | send_start) & (send_newer | shadow_written);
       send_idle <= !config_req & !ring_ack & !send_start;
       if (send_start) begin
         config_req <= 1'b1;
@@ -91,7 +100,7 @@ module gfd_config_exchange
     send_config <= shadow;
   end
 
-  // core side synchronizer
+  // core side synchronizers
   gfd_sync u_req_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -99,8 +108,21 @@ module gfd_config_exchange
     .sync_out (core_req)
   );
 
+  gfd_sync u_newer_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (send_newer),
+    .sync_out (core_newer)
+  );
+
   // Capture and acknowledge. The ask level runs from the core's reset release
-  // until the first capture, and starts an exchange if the ring is idle.
+  // until the first capture that is not stale, and starts an exchange if the
+  // ring is idle.
+  //
+  // An exchange that started before or during a core reset may be answered
+  // only after the release, with a newer strobe pending behind it. Its stale
+  // flag rose before the release, so the core sees it with the request and
+  // keeps config_valid low until the exchange that follows.
   assign capture = core_req & !config_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,8 +132,8 @@ module gfd_config_exchange
       config_ask <= 1'b0;
     end else begin
       config_ack <= core_req;
-      config_valid <= config_valid | capture;
-      config_ask <= !config_valid & !capture;
+      config_valid <= config_valid | (capture & !core_newer);
+      config_ask <= !config_valid & !(capture & !core_newer);
     end
   end
 

@@ -185,8 +185,9 @@ module gfd_front
 
   // nothing of a truncated frame reaches the scan register after its frame_abort
   aborted_beats_dropped: assert property (@(posedge clk) disable iff (!rst_n)
-      ($past(frame_abort, 1) && scan_parity == $past(beat_parity, 1))
-      || ($past(frame_abort, 2) && scan_parity == $past(beat_parity, 2))
+      $past(rst_n, 1) && $past(rst_n, 2)
+      && (($past(frame_abort, 1) && scan_parity == $past(beat_parity, 1))
+          || ($past(frame_abort, 2) && scan_parity == $past(beat_parity, 2)))
       |-> !scan_valid);
 
   // run accumulation

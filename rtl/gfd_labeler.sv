@@ -263,9 +263,12 @@ module gfd_labeler
 
   // checks
   // A stored run's record write issues within 8 cycles of the scan cycle of its last pixel,
-  // unless a truncation dropped it.
+  // unless a truncation or a core reset dropped it. The check looks back eight cycles, so
+  // the reset must have been high in each of them.
   record_deadline: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(stored_valid, 7) && $past(rst_n, 8)
+      $past(stored_valid, 7)
+      && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
       && !(frame_abort || $past(frame_abort, 1) || $past(frame_abort, 2) || $past(frame_abort, 3)
            || $past(frame_abort, 4) || $past(frame_abort, 5) || $past(frame_abort, 6)
            || $past(frame_abort, 7) || $past(frame_abort, 8))

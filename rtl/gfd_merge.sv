@@ -182,10 +182,11 @@ module gfd_merge
   // initialised.
   for (genvar p = 0; p < 2; p++) begin : g_check
     aborted_merges_dropped: assert property (@(posedge clk) disable iff (!rst_n)
-        ($past(frame_abort, 1) && $past(beat_parity, 1) == 1'(p))
-        || ($past(frame_abort, 2) && $past(beat_parity, 2) == 1'(p))
-        || ($past(frame_abort, 3) && $past(beat_parity, 3) == 1'(p))
-        || ($past(frame_abort, 4) && $past(beat_parity, 4) == 1'(p))
+        $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+        && (($past(frame_abort, 1) && $past(beat_parity, 1) == 1'(p))
+            || ($past(frame_abort, 2) && $past(beat_parity, 2) == 1'(p))
+            || ($past(frame_abort, 3) && $past(beat_parity, 3) == 1'(p))
+            || ($past(frame_abort, 4) && $past(beat_parity, 4) == 1'(p)))
         |-> !merging[p]);
 
     init_alone: assert property (@(posedge clk) disable iff (!rst_n)

@@ -455,15 +455,17 @@ module gfd_record
   // An update of a truncated frame that is still in the pipeline never writes after the
   // replacing frame has started.
   aborted_writes_dropped: assert property (@(posedge clk) disable iff (!rst_n)
-      ($past(frame_abort, 1) && address_7[7] == $past(beat_parity, 1))
-      || ($past(frame_abort, 2) && address_7[7] == $past(beat_parity, 2))
-      || ($past(frame_abort, 3) && address_7[7] == $past(beat_parity, 3))
-      || ($past(frame_abort, 4) && address_7[7] == $past(beat_parity, 4))
-      || ($past(frame_abort, 5) && address_7[7] == $past(beat_parity, 5))
-      || ($past(frame_abort, 6) && address_7[7] == $past(beat_parity, 6))
-      || ($past(frame_abort, 7) && address_7[7] == $past(beat_parity, 7))
-      || ($past(frame_abort, 8) && address_7[7] == $past(beat_parity, 8))
-      || ($past(frame_abort, 9) && address_7[7] == $past(beat_parity, 9))
+      $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+      && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9)
+      && (($past(frame_abort, 1) && address_7[7] == $past(beat_parity, 1))
+          || ($past(frame_abort, 2) && address_7[7] == $past(beat_parity, 2))
+          || ($past(frame_abort, 3) && address_7[7] == $past(beat_parity, 3))
+          || ($past(frame_abort, 4) && address_7[7] == $past(beat_parity, 4))
+          || ($past(frame_abort, 5) && address_7[7] == $past(beat_parity, 5))
+          || ($past(frame_abort, 6) && address_7[7] == $past(beat_parity, 6))
+          || ($past(frame_abort, 7) && address_7[7] == $past(beat_parity, 7))
+          || ($past(frame_abort, 8) && address_7[7] == $past(beat_parity, 8))
+          || ($past(frame_abort, 9) && address_7[7] == $past(beat_parity, 9)))
       |-> !valid_7);
 
   statistics_aligned: assert property (@(posedge clk) disable iff (!rst_n)

@@ -38,8 +38,8 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_config_exchange.config_ack", "u_ring.u_config_exchange.config_ask", "u_ring.u_config_exchange.config_req", "u_ring.u_status_exchange.status_ack", "u_ring.u_status_exchange.status_req"]
-reason = "request and acknowledge levels of the configuration and status exchanges, each through a two-flop synchronizer"
+from = ["u_ring.u_config_exchange.config_ack", "u_ring.u_config_exchange.config_ask", "u_ring.u_config_exchange.config_req", "u_ring.u_config_exchange.send_newer", "u_ring.u_status_exchange.status_ack", "u_ring.u_status_exchange.status_req"]
+reason = "request, acknowledge and stale levels of the configuration and status exchanges, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
