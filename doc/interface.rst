@@ -71,10 +71,11 @@ The markers are checked against the counters:
 input                                                   outcome
 ======================================================  ==============================================================
 beat with ``pix_tuser`` while no frame is in progress   the frame starts with this beat (x = 0, line 0)
-beat without ``pix_tuser`` while no frame is open       dropped, ``format_error`` of the next completed frame is set
-``pix_tuser`` inside a frame (early start of frame)     the open frame is truncated: it is discarded and produces no
-                                                        packet, ``truncated_count`` increments, and a new frame starts
-                                                        with this beat
+beat without ``pix_tuser`` while no frame is open       dropped, ``format_error`` of the next completed frame that is
+                                                        processed is set
+``pix_tuser`` inside a frame (early start of frame)     the open frame is truncated: it is discarded with its marker
+                                                        errors and produces no packet, ``truncated_count``
+                                                        increments, and a new frame starts with this beat
 ``pix_tlast`` on a beat other than the 960th of a line  the beat is processed normally, ``format_error`` is set
 960th beat of a line without ``pix_tlast``              the beat is processed normally, ``format_error`` is set
 ======================================================  ==============================================================
@@ -83,7 +84,8 @@ A frame is complete when the last beat of its last line has been accepted. Only
 complete frames are numbered and produce packets. The frame number counts
 complete frames from 0 after a core reset and wraps at 16 bits. A frame that
 starts while ``enable`` is 0 is counted through (so that markers are still
-checked) but is not processed, numbered or reported.
+checked) but is not processed, numbered or reported. It drops or skips no
+older frame, and its own marker errors are discarded.
 
 East ports
 ----------
@@ -110,9 +112,11 @@ frame has 60 tile columns and ``lines / 32`` tile rows. Bits of tiles with
 ``tx`` of 60 or more, and every bit of rows at or beyond ``lines / 32``, are 0.
 ``mask_tuser`` is high on beat 0 and ``mask_tlast`` on beat 191.
 
-A dropped frame's mask packet ends early. If some beats were sent, the next
-beat has ``mask_tlast`` high and data 0. If none was sent, the packet is one
-beat with ``mask_tuser`` and ``mask_tlast`` both high and data 0.
+A dropped frame's mask packet ends early. The beats that the port already
+holds are sent with their data, and a closing beat with ``mask_tlast`` high and
+data 0 follows them, unless beat 191 was among them. If the port held no beat
+of the frame, the packet is one beat with ``mask_tuser`` and ``mask_tlast``
+both high and data 0.
 
 Descriptor packet
 ~~~~~~~~~~~~~~~~~
@@ -167,22 +171,26 @@ Status beat:
 bits     field                meaning
 =======  ===================  =========================================================================================
 15:0     ``frame``            frame number, as in the header
-16       ``dropped``          the frame's work was cut short, and its packets are incomplete
-24:17    ``skipped``          complete frames discarded without any packet since the previous packet, saturating at 255
+16       ``dropped``          the frame was dropped, and its packets may be incomplete
+24:17    ``skipped``          complete frames skipped between the previous packet's frame and this one, saturating at 255
 63:25                         0
 =======  ===================  =========================================================================================
 
 Dropped and skipped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The work on frame N must end before frame N+1 is complete, since frame N+1
-then needs the same units. When frame N+1 completes first (an east port held
-not ready for a long time, or very short frames), frame N is dropped: no
-further source beats are sent, the mask packet ends as described above, and
-the status beat has ``dropped`` set. If frame N has not sent its header yet
-when a later frame completes, it is skipped instead: it gives no packet at
-all, and the next status beat counts it in ``skipped``. So at most one frame
-at a time has a packet left to close.
+Frame N+1 needs the units that frame N's work uses, so the block acts on
+frame N+1's completion within 8 cycles of its last beat. If frame N's mask
+packet has ended by then, frame N finishes normally with ``dropped`` clear.
+Otherwise it is dropped: no further source beats are sent, the mask packet
+ends as described above, and the status beat has ``dropped`` set. A beat
+counts as sent once a port holds it. The descriptor port holds at most one
+beat behind the one it shows and the mask port at most four, and these still
+leave after a drop. Frame N is skipped instead if the descriptor port does not
+hold its header yet: it gives no packet at all, and the next status beat
+counts it in ``skipped``. So at most one frame at a time has a packet left to
+close. Drops and skips happen when an east port is held not ready for a long
+time, or with very short frames.
 
 Register ring
 -------------
@@ -220,21 +228,21 @@ Status (bits 57:0), captured at each strobe:
 =======  =====================  =========================================================================
 bits     field                  meaning
 =======  =====================  =========================================================================
-15:0     ``frame``              number of the last complete frame reported
+15:0     ``frame``              number of the last frame whose status beat was sent, dropped or not
 21:16    ``sources``            its number of sources
 29:22    ``labels``             its labels allocated
 32:30    ``flags``              its ``run_overflow``, ``label_overflow``, ``format_error`` (bit 30 first)
 40:33    ``dropped_count``      dropped frames since the core reset, wrapping
 48:41    ``skipped_count``      skipped frames since the core reset, wrapping
 56:49    ``truncated_count``    truncated frames since the core reset, wrapping
-57       ``config_error``       the last update carried an illegal ``lines``
+57       ``config_error``       the update of the same strobe carried an illegal ``lines``
 =======  =====================  =========================================================================
 
 The core reports status when a frame's work ends, and also when a frame is
 dropped, skipped or truncated, so the counters are current as soon as the
 event happens (before the status beat of a dropped frame leaves the port). A
-report reaches the ring a few ``ring_clk`` cycles later. Fields 56:0 read 0 until the first report after a ring
-reset.
+report reaches the ring within 16 ``ring_clk`` cycles. Fields 56:0 read 0 until
+the first report after a ring reset.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -261,8 +269,9 @@ reset              outcome
 =================  ======================================================================================
 ``rst_n`` alone    Frames in progress and all post-frame work are lost, and packets being sent are cut
                    off (``tvalid`` falls at once). ``pix_tready`` stays low until the core has fetched
-                   the ring's current configuration again. The ring keeps its configuration and
-                   status. Frame numbering and the counters restart at 0.
+                   the ring's current configuration again. The ring keeps its configuration. The
+                   status restarts at 0, so its frame fields read 0 until the next status beat.
+                   Frame numbering and the counters restart at 0.
 ``ring_rst_n``     The ring shift register clears (``ring_out`` low), and the first two rising edges
 alone              of ``ring_clk`` after the pin rises neither shift nor update. On the third edge the
                    default configuration is loaded (a strobe on that edge updates on top of it) and
@@ -284,7 +293,7 @@ case                                                            outcome
 strobe while a configuration transfer is outstanding             the newer value is sent after the outstanding transfer ends
 configuration arrives in the same cycle as a start of frame       the new frame uses the new configuration
 two strobes in consecutive cycles                                the second one wins, status is captured twice
-frame N+1 completes while frame N is being processed              frame N is dropped
+frame N+1 completes before frame N's mask packet has ended        frame N is dropped
 east port not ready across several frame ends                     the older frames are skipped, counted in ``skipped``
 record update of frame N+1 and drain of frame N on one memory    the record update wins; the drain waits
 map write and sampler read on one bank                           cannot happen: they use different map sets

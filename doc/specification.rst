@@ -107,7 +107,8 @@ The run memory (one two-port 256x32 SRAM) holds two halves of 128 entries,
 selected by the parity of the line. An entry holds a stored run's start, end
 and label. A run is stored when it has a label and fewer than 128 runs of its
 line are stored already. A run that finds its line's half full is not labeled,
-updates no record, and sets the frame's ``run_overflow`` flag. At most 128
+joins no components, updates no record, and sets the frame's ``run_overflow``
+flag (not ``label_overflow``, even when no label is free). At most 128
 record updates therefore happen per line, which leaves the accumulator ports
 free in at least 832 of every 960 cycles for the drain.
 
@@ -328,11 +329,14 @@ The next frame's drain can start as soon as the mask builder is done, because
 the mask stream reads the other buffer. The next frame's header waits for the
 previous status beat.
 
-A frame counts as complete for this purpose when its last beat is accepted.
-At that moment an older frame whose header has been sent is dropped: its
-phases stop at once and only its closing beats remain. An older frame whose
-header has not been sent is skipped. The next frame's drain starts when its
-labeler has flushed its last runs and records, about 20 cycles later, and
+A frame counts as complete for this purpose when its last beat is accepted,
+and the sequencer acts on it within 8 cycles. At that moment an older frame
+whose mask packet has not ended is dropped: its phases stop at once, and only
+the beats that the ports already hold and its closing beats remain. An older
+frame whose mask packet has ended finishes normally. An older frame whose
+header is not yet in the descriptor port is skipped. The next frame's drain
+starts when its labeler has flushed its last runs and records, about 20
+cycles later, and
 writes the source table only after the older frame's mask builder has stopped
 and every source beat that reads the table has been sent.
 
