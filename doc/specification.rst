@@ -363,6 +363,15 @@ exchange cannot change the bits the core is capturing. The core asks for a
 send (a level, synchronized into the ring) after its reset and holds
 ``pix_tready`` low until the configuration has arrived.
 
+A strobe on the start edge or while the request is high sets a stale level
+in the ring, which falls one edge after the request and crosses to the core
+through its own synchronizer. The core answers a stale exchange like any
+other but does not count it as its first configuration, so after a core reset
+``pix_tready`` waits for the exchange that follows. An exchange that was
+started before or during a core reset can then never give the first frame an
+older configuration than the ring held at the release. The extra exchange
+keeps ``pix_tready`` within 10 ``ring_clk`` cycles of the later release.
+
 Each domain has its own reset with asynchronous assertion and a two-flop
 release synchronizer, bypassed when ``scan_mode`` is high. The minimum length
 of two cycles covers the synchronizer, and neither exchange needs the other
