@@ -103,50 +103,65 @@ expects to be cut short only for their form (``tuser``, ``tlast``, the
 Runs
 ----
 
-=================  ============================================================================================
-run                what it covers
-=================  ============================================================================================
-``workload``       a 96-line night road, a frame with 128 labels and 64-line stripes right after it, all back
-                   to back with no blanking and both ports always ready; prints ``FIGURE stall_cycles`` and
-                   ``FIGURE tail_cycles``; gives the power activity
-``merges``         U shapes, spirals, combs over many previous-line runs, diagonal-only contacts, a full-width
-                   run followed by a run at column 0, a line whose fifth run ends on the last pixel and is
-                   read back while its write is in flight, two combs whose members alternate between two
-                   roots in label order, a lamp with a brighter right half
-``sources``        more than 32 sources with equal peaks and centroids off the half-pixel grid, sources at
-                   the map corners, a 96-line saturated field (sum of line numbers above 2^23), adjacent
-                   sources, a dark flat glow beside black tiles, point-symmetric pairs, two candidates for
-                   sources 6 and 20, 32 glows over two tile rows with a veiling level that some rays cross
-                   within one unit of a sample from a code step
-``overflow``       run overflow (stripes) right after a frame with 128 labels, with ``FIGURE tail_cycles``,
-                   label overflow
-``backpressure``   random and long ``tready`` stalls on each east port, dropped and skipped frames, a
-                   descriptor backlog released every other cycle (each beat, status included, passes
-                   the skid register), a frame dropped while its mask is being built
-``malformed``      marker faults, early start of frame, beats before the first start of frame
-``short_frames``   32-line frames, a crop after a 64-line frame with a U in its second tile row, illegal
-                   ``lines`` writes (2016, 33, 1568, 0 and 40)
-``ring``           configuration written in mid-frame, a second strobe 0 to 12 ``ring_clk`` cycles after a
-                   first while its transfer is outstanding (six of them set up the next frame), a disabled
-                   frame, status read back
-``reset_core``     core reset alone in mid-frame, while packets go out, at five points of a status transfer
-                   and in every ``clk`` cycle of the 13 ``ring_clk`` cycles after a strobe, at its minimum
-                   length, and a beat in the first cycle after; one more core reset in test mode
-                   (``scan_mode`` high), which bypasses the release synchronizer
-``reset_ring``     ring reset alone in mid-frame and in every ``clk`` cycle of the 13 ``ring_clk`` cycles
-                   after a strobe, most of them with a strobe on the first or second edge after it
-``reset_both``     both resets together at their minimum length from a random state and in every ``clk``
-                   cycle of the 13 ``ring_clk`` cycles after a strobe
-``parity``         different scenes in frames 0 and 2, blobs at the last and first pixels of consecutive
-                   frames, a frame cut after its first beat right after a complete frame and followed at
-                   once by the next start of frame, while a merge on the last line of the complete frame
-                   is still in the scan
-=================  ============================================================================================
+==================  ============================================================================================
+run                 what it covers
+==================  ============================================================================================
+``workload``        a 96-line night road, a frame with 128 labels and 64-line stripes right after it, all back
+                    to back with no blanking and both ports always ready; prints ``FIGURE stall_cycles`` and
+                    ``FIGURE tail_cycles``; gives the power activity
+``merges``          U shapes, spirals, combs over many previous-line runs, diagonal-only contacts, a full-width
+                    run followed by a run at column 0, a line whose fifth run ends on the last pixel and is
+                    read back while its write is in flight, two combs whose members alternate between two
+                    roots in label order, a lamp with a brighter right half
+``sources``         more than 32 sources with equal peaks and centroids off the half-pixel grid, sources at
+                    the map corners, a 96-line saturated field (sum of line numbers above 2^23), adjacent
+                    sources, a dark flat glow beside black tiles, point-symmetric pairs, two candidates for
+                    sources 6 and 20, 32 glows over two tile rows with a veiling level that some rays cross
+                    within one unit of a sample from a code step
+``overflow``        run overflow (stripes) right after a frame with 128 labels, with ``FIGURE tail_cycles``,
+                    label overflow
+``backpressure``    random and long ``tready`` stalls on each east port, dropped and skipped frames, a
+                    descriptor backlog released every other cycle (each beat, status included, passes
+                    the skid register), a frame dropped while its mask is being built
+``malformed``       marker faults, early start of frame, beats before the first start of frame
+``short_frames``    32-line frames, a crop after a 64-line frame with a U in its second tile row, illegal
+                    ``lines`` writes (2016, 33, 1568, 0 and 40)
+``ring``            configuration written in mid-frame, a second strobe 0 to 12 ``ring_clk`` cycles after a
+                    first while its transfer is outstanding (six of them set up the next frame), a disabled
+                    frame, status read back
+``reset_core``      core reset alone in mid-frame, while packets go out, at five points of a status transfer
+                    and in every ``clk`` cycle of the 13 ``ring_clk`` cycles after a strobe, at its minimum
+                    length, and a beat in the first cycle after; one more core reset in test mode
+                    (``scan_mode`` high), which bypasses the release synchronizer
+``reset_ring``      ring reset alone in mid-frame and in every ``clk`` cycle of the 13 ``ring_clk`` cycles
+                    after a strobe, most of them with a strobe on the first or second edge after it
+``reset_both``      both resets together at their minimum length from a random state and in every ``clk``
+                    cycle of the 13 ``ring_clk`` cycles after a strobe
+``parity``          different scenes in frames 0 and 2, blobs at the last and first pixels of consecutive
+                    frames, a frame cut after its first beat right after a complete frame and followed at
+                    once by the next start of frame, while a merge on the last line of the complete frame
+                    is still in the scan
+``reset_config``    two or three configurations written while ``rst_n`` is held low for up to 450
+                    ``ring_clk`` cycles, among them 64 lines followed by 32, with the first strobe from three
+                    edges before the fall of ``rst_n`` to two edges after it and the last one from 12 edges
+                    before its rise to the last edge before it, and once with a ring reset at the same
+                    instant. Each reset is followed at once by a 32-line frame, which must use the last
+                    value written, and ``pix_tready`` must rise within its bound.
+``reset_distance``  a core reset at its minimum length 0 to 15 ``clk`` cycles after the beat that follows a
+                    saturated run on line 0 from column 1 to column 4, 5, 30 or 83. A frame checked in full
+                    follows every reset for column 4 and the last one for the other columns.
+==================  ============================================================================================
+
+``+test`` also takes several runs separated by commas, which follow each other
+in one simulation with both resets between them. Sign-off allows at most
+twelve runs in ``design.json``, so ``reset_config`` runs after ``reset_both``
+and ``reset_distance`` after ``reset_core``. Only the first run of a list
+starts from the power-up state, which ``reset_both`` needs.
 
 Coverage and mutants
 --------------------
 
-Sign-off measures line and branch coverage over all twelve runs together,
+Sign-off measures line and branch coverage over all runs together,
 and draws mutants from the RTL that the runs must catch. The figures below
 come from the sign-off runs in ``build/verif/cov`` (design, bench and
 coverage) and ``build/verif/mut`` (design, bench and mutants).
