@@ -1630,9 +1630,9 @@ module sakata_gfd_tb;
     held_write(1, last, 275);
     config_in_reset(2, 400, 1'b0);
 
-    // The first strobe on the last edge before the fall, the first edge
-    // after it, three edges and two edges away, and the second strobe
-    // 0, 1, 3 and 12 edges before the rise.
+    // The first strobe on the last edge before the fall, on the first edge
+    // after it, three edges before it and on the second edge after it, and
+    // the second strobe 0, 1, 3 and 12 edges before the rise.
     last = scene_config(3);
     held_write(0, stale_config(last, 20'hF8000, 11'd32), 0);
     held_write(1, last, 137);
