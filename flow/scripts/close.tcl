@@ -116,8 +116,8 @@ puts "electrical buffers: [buffer_electrical $electrical_buffer 1 close_electric
 set dbu [$block getDbUnitsPerMicron]
 with_output_to_variable said { report_check_types -max_slew -max_capacitance -violators }
 set macro_buffers 0
-foreach line [split $said \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+foreach violation [split $said \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violation -> name]} continue
   if {[get_pins -quiet [string map {[ \\[ ] \\]} $name]] ne ""} continue
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
