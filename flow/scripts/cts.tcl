@@ -467,9 +467,14 @@ elapsed repair_timing_setup
 # Two passes of one buffer each (about 0.1 ns apiece at the slow corner). Endpoints within 0.3 ns
 # at this stage came out of routing up to 0.25 ns worse in run r12.
 source flow/scripts/useful_skew.tcl
+set latest_clock 0
+foreach pin [all_registers -clock_pins] {
+  set latest_clock [expr {max($latest_clock, [get_property $pin arrival_max_rise])}]
+}
+puts [format "latest register clock before useful skew: %.3f ns" $latest_clock]
 set skew_buffers 0
 foreach pass {1 2} {
-  incr skew_buffers [useful_skew $skew_buffer 0.3 0.4 0.2]
+  incr skew_buffers [useful_skew $skew_buffer 0.3 0.4 0.2 [expr {$latest_clock - $skew_buffer_delay}]]
 }
 puts "useful skew buffers: $skew_buffers"
 connect_supplies

@@ -58,8 +58,15 @@ set site_w 0.48
 set row_h 3.78
 set core_h [expr {round(($die_h - 2 * $my) / $row_h) * $row_h}]
 set core_w [expr {round(($a * $die_h - 2 * $mx) / $site_w) * $site_w}]
-set die_w [expr {$core_w + 2 * $mx}]
-set die_h [expr {$core_h + 2 * $my}]
+set derived [format "%.2f x %.2f um" [expr {$core_w + 2 * $mx}] [expr {$core_h + 2 * $my}]]
+
+# Frozen outline
+lassign $frozen_die die_w die_h
+set core_w [expr {round(($die_w - 2 * $mx) / $site_w) * $site_w}]
+set core_h [expr {round(($die_h - 2 * $my) / $row_h) * $row_h}]
+if {abs($core_w + 2 * $mx - $die_w) > 0.001 || abs($core_h + 2 * $my - $die_h) > 0.001} {
+  utl::error FLW 14 "frozen die $die_w x $die_h um is not whole sites and rows inside the margins"
+}
 set utilization [expr {($scan_area + $macro_area) / ($core_w * $core_h)}]
 
 puts "Floorplan derivation"
@@ -69,7 +76,8 @@ puts [format "  standard cells        %7d, %9.0f um2 with scan flops" $cell_coun
 puts [format "  macros                %7d, %9.0f um2" $macro_count $macro_area]
 puts [format "  core needed at %.0f%%    %9.0f um2" [expr {100 * $target_utilization}] $core_need]
 puts [format "  core                  %.2f x %.2f um (%.0f um2)" $core_w $core_h [expr {$core_w * $core_h}]]
-puts [format "  die                   %.2f x %.2f um, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
+puts "  die derived           $derived"
+puts [format "  die (frozen)          %.2f x %.2f um, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts [format "  utilization           %.2f%%" [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \

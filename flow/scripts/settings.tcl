@@ -3,6 +3,9 @@
 # Floorplan
 set target_utilization 0.53
 set die_aspect 1.5
+# The outline was frozen with the RTL. The derivation from the cell area is still reported, but the
+# die is this one: run r17, on the mended RTL, came out two sites wider.
+set frozen_die {2615.04 1742.58}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set west_channel 60.0
@@ -107,6 +110,10 @@ set gate_cluster_diameter 150
 set gate_group_size 8
 set gate_leaf_buffer sg13g2_buf_8
 set skew_buffer sg13g2_buf_8
+# A skew buffer is about 0.1 ns at the slow corner, and no clock pin may pass the latest arrival
+# that the tree had before them. In r17 they made the ray fit's prefix_sum the latest sinks, 0.671 ns
+# after the earliest SRAM clock pin (own clock-tree check, limit 0.6 ns).
+set skew_buffer_delay 0.1
 set sram_clock_buffer sg13g2_buf_8
 # Two levels of the H along each band, so four taps per band, each over a strip about 650 um wide
 set band_tap_levels 2

@@ -2,8 +2,9 @@
 # The endpoints that setup repair leaves nearest to zero are deep arithmetic (the ray fit's
 # fit_term, the merge roots) whose capture flops are clocked up to 0.3 ns ahead of their launch
 # flops. Such a flop gets a clock buffer of its own in front of its clock pin, one per leaf net,
-# when the paths that it launches and the hold at its data pin have room for the delay.
-proc useful_skew {buffer_cell slack_below launch_room hold_room} {
+# when the paths that it launches and the hold at its data pin have room for the delay, and its clock
+# arrives early enough to stay within the tree's insertion.
+proc useful_skew {buffer_cell slack_below launch_room hold_room latest_clock} {
   set groups [dict create]
   sta::redirect_string_begin
   report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $slack_below \
@@ -21,6 +22,7 @@ proc useful_skew {buffer_cell slack_below launch_room hold_room} {
     if {$lib_pin eq "" || ![get_property $lib_pin is_register_clock]} continue
     if {[get_property $output slack_max] < $launch_room} continue
     if {[get_property $pin slack_min] < $hold_room} continue
+    if {[get_property $clock_pin arrival_max_rise] > $latest_clock} continue
     set net [get_full_name [get_nets -of_objects $clock_pin]]
     dict lappend groups $net $clock_pin
     puts "useful skew: [get_full_name $pin] setup $slack launch [format %.3f [get_property $output slack_max]] hold [format %.3f [get_property $pin slack_min]]"
