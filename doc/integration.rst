@@ -289,40 +289,29 @@ some clock wires beside the changed nets: the own clock-tree check reads
 Release 1.1, in progress
 ------------------------
 
-Release 1.1 keeps the function, pins, outline and limits of release 1.0 and
-lowers the power and the cell area. Its base so far is run r14, with shared
-tie cells and smaller clock-tree leaves; the ECO revision is run e3 on r14's
-layout. Against release 1.0:
+Release 1.1 is not made, so the views of release 1.0 are the ones delivered.
+Its RTL mends two faults of release 1.0 that the chip can meet. After a core
+reset in which the configuration was written twice or more, 1.0 runs the
+first frame on an older configuration than the ring holds, and a core reset a
+few cycles after a run's last pixel fires an assertion in simulation (the
+layout is not affected). The mended block keeps ``pix_tready`` low until the
+ring's configuration at the release has arrived, within the same bound of 10
+``ring_clk`` cycles. No pin, port budget or register changes.
 
-=====================================  ====================  ====================
-figure                                 1.0 (r13, e2)         1.1 so far (r14, e3)
-=====================================  ====================  ====================
-pins (layer and box of every pin),     as in 1.0             equal, compared on
-macro origins, die outline                                   the routed databases
-power, workload, typical corner        86.7 mW               70.3 mW
-standard-cell area                     1,582,229 um2         1,481,082 um2
-clock insertion, slow corner           2.835 ns              2.852 ns
-clock skew, slow corner                0.530 ns              0.580 ns
-clock-pin slew, typical corner         71 ps                 77 ps
-=====================================  ====================  ====================
+The mended RTL was laid out as run r17, with the ECO revision e6 on it. r17
+met every timing, electrical, DRC and LVS limit, but its die came out two
+sites (0.96 um) wider than the frozen outline and its clock skew read
+0.671 ns in the own check, so neither is delivered. The flow now holds the
+die at 2615.04 x 1742.58 um and caps the useful skew; its next run gives the
+views of 1.1.
 
-The power is of the same workload as above, now 51% in clock buffers and
-gates and 41% in flip-flops. Both release 1.1 targets (65.0 mW and
-1,455,000 um2) are still missed. The timing views of 1.1 have not been built
-yet, so the port timing models of 1.0 are the ones delivered; the clock tree
-is 17 ps longer at its latest sink, so their clock latencies will move
-slightly. The ECO revision e3 added 138 instances (102 slew buffers, no delay
-cell) and resized 21, touching 159 of r14's 75,113 instances (0.21%) with a
-largest move of 4.32 um; its sign-off passes every limit (setup +0.038 ns,
-hold +0.069 ns with 60 ps), with the two goals open.
-
-Two later base runs came closer to the targets but are not delivered, since
-both missed setup. Run r15, with shared ties and clock gate groups packed to
-the fanout limit and smaller gate leaf buffers, read 69.27 mW and
-1,456,609 um2 at sign-off, with 0.534 ns of skew and 112 ps of clock-pin slew.
-Run r16 added clock gates from synthesis on top of it. For the chip, both keep
-release 1.0's pins, macro origins and outline (r16's floorplan was compared
-with 1.0's), and neither changes a port budget.
+Against release 1.0, r17 read 71.8 mW for the workload (86.7 mW) and
+1,481,726 um2 of standard cells (1,582,229 um2), mostly from tie cells shared
+after placement and smaller clock-tree leaves. The release 1.1 targets
+(65.0 mW, 1,455,000 um2) are still missed. Runs r15 and r16 came closer
+(69.27 mW and 1,456,609 um2; 61.02 mW at sign-off's power check) but missed
+setup. Those two kept release 1.0's pins, macro origins and outline, and
+none of these runs changes a port budget.
 
 Sign-off status
 ---------------
