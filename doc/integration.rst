@@ -302,8 +302,9 @@ The mended RTL was laid out as run r17, with the ECO revision e6 on it. r17
 met every timing, electrical, DRC and LVS limit, but its die came out two
 sites (0.96 um) wider than the frozen outline and its clock skew read
 0.671 ns in the own check, so neither is delivered. The flow now holds the
-die at 2615.04 x 1742.58 um and caps the useful skew; its next run gives the
-views of 1.1.
+die at 2615.04 x 1742.58 um and caps the useful skew. Its run r18 met setup,
+hold, clock and electrical limits at that outline with 0.559 ns of skew, but
+its sign-off, its ECO revision and its views are not yet complete.
 
 Against release 1.0, r17 read 71.8 mW for the workload (86.7 mW) and
 1,481,726 um2 of standard cells (1,582,229 um2), mostly from tie cells shared

@@ -191,4 +191,25 @@ r18 holds the die at the frozen outline and keeps useful skew out of the last
 clock-tree check read 0.478 ns of skew for r18 against 0.641 ns for r17 on
 the same estimates (r17 routed: 0.671 ns). Its floorplan reported the
 derived die as 2616.00 x 1742.58 um and used 2615.04 x 1742.58 um (53.07%
-utilization). r18 was still running when this record was written.
+utilization).
+
+r18 reached the GDS at main's flow cad5033, 8 threads:
+
+====================  =======  =====================================================
+stage                 time s   result
+====================  =======  =====================================================
+global placement      962
+routing               1,827    global route -0.569 ns after repair
+post-route round 1    1,273    routed and extracted: setup -0.419 ns, 39 slew pins
+post-route round 2    815      start: setup +0.082 ns, 1 slew pin
+closing pass 1        563      start: setup +0.090 ns, 1 slew pin; 1 cell added
+closing pass 2        128      start: setup +0.090 ns, no miss, layout passed on
+====================  =======  =====================================================
+
+Only part of sign-off ran on it (``--only slack,clocks,electrical``, its own
+``--out``): all three passed, setup +0.090 ns, hold +0.097 ns. The own
+clock-tree check read 2.851 ns of insertion and 0.559 ns of skew (latest
+``u_labeler.u_run_scan.read_total[7]``, earliest an SRAM clock pin at
+2.293 ns), and the outline check passed at 2615.04 x 1742.58 um. Not run on
+r18: the rest of sign-off (DRC, LVS, power, IR, goals, record), the other own
+checks, the ECO revision and the views.
