@@ -210,6 +210,11 @@ Only part of sign-off ran on it (``--only slack,clocks,electrical``, its own
 ``--out``): all three passed, setup +0.090 ns, hold +0.097 ns. The own
 clock-tree check read 2.851 ns of insertion and 0.559 ns of skew (latest
 ``u_labeler.u_run_scan.read_total[7]``, earliest an SRAM clock pin at
-2.293 ns), and the outline check passed at 2615.04 x 1742.58 um. Not run on
-r18: the rest of sign-off (DRC, LVS, power, IR, goals, record), the other own
-checks, the ECO revision and the views.
+2.293 ns), and the outline check passed at 2615.04 x 1742.58 um. The slow
+corner's timing model alone was written from r18 (``make
+build/views/base/sakata_gfd_slow_1p08V_125C.lib``, 72 s), and
+``scripts/model_clock_paths.py`` read its clock tree paths as 2.094 to
+2.674 ns on ``clk`` and 0.852 to 1.020 ns on ``ring_clk`` (no derates in the
+model). Not run on r18: the rest of sign-off (DRC, LVS, power, IR, goals,
+record), the other own checks, the ECO revision, the other views and their
+checks.
