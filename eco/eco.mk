@@ -10,7 +10,7 @@ ECO_CHECKS_OUT ?= $(ECO_OUT)/checks
 INPUTS_eco := $(BASE_OUT)/final.odb $(BASE_OUT)/final_slow.spef $(BASE_OUT)/final_fast.spef eco/eco.tcl \
   eco/eco_route.tcl eco/eco_figures.tcl flow/scripts/electrical.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL) \
   flow/scripts/route_layers.tcl flow/scripts/extract.tcl
-INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb eco/eco_mend.tcl eco/eco_route.tcl \
+INPUTS_eco_mend := $(ECO_OUT)/eco_pass3.odb $(BASE_OUT)/final.odb flow/scripts/held_wire_mend.tcl eco/eco_route.tcl \
   flow/scripts/final.tcl eco/eco_final.tcl eco/eco_figures.tcl $(ECO_SDC) $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_eco_gds := $(ECO_OUT)/final.def $(STREAM_INPUTS)
 
@@ -54,7 +54,8 @@ $(ECO_OUT)/eco_pass3.odb: $(ECO_OUT)/stamps/eco.md5
 $(ECO_OUT)/final.odb: $(ECO_OUT)/stamps/eco_mend.md5
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@rm -f $@
-	@$(call ECO_STAGE,eco_mend,eco/eco_mend.tcl,ECO_PASSES=3)
+	@$(call ECO_STAGE,eco_mend,flow/scripts/held_wire_mend.tcl,MEND_IN=$(ECO_OUT)/eco_pass3.odb \
+	  MEND_OUT=$(ECO_OUT)/eco_pass4.odb MEND_NAME=eco_mend)
 	@$(call ECO_STAGE,eco_final,flow/scripts/final.tcl,FINAL_FROM=$(ECO_OUT)/eco_pass4.odb \
 	  FINAL_CONSTRAINTS=eco/constraints/sakata_gfd_eco_func.sdc FINAL_REPORT=eco/eco_final.tcl)
 

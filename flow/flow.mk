@@ -48,7 +48,8 @@ INPUTS_9_post_route_2 := $(FLOW_OUT)/9_post_route.odb flow/scripts/post_route.tc
   flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_9_close := $(FLOW_OUT)/9_post_route_2.odb flow/scripts/close.tcl eco/eco_route.tcl flow/scripts/extract.tcl \
   flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
-INPUTS_9_final := $(FLOW_OUT)/9_close.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_9_mend := $(FLOW_OUT)/9_close.odb flow/scripts/held_wire_mend.tcl eco/eco_route.tcl $(COMMON_TCL)
+INPUTS_9_final := $(FLOW_OUT)/9_mend.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
 SETTINGS := NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
@@ -82,7 +83,8 @@ $(FLOW_OUT)/stamps/8_route.md5: $(FLOW_OUT)/7_cts.odb
 $(FLOW_OUT)/stamps/9_post_route.md5: $(FLOW_OUT)/8_route.odb
 $(FLOW_OUT)/stamps/9_post_route_2.md5: $(FLOW_OUT)/9_post_route.odb
 $(FLOW_OUT)/stamps/9_close.md5: $(FLOW_OUT)/9_post_route_2.odb
-$(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_close.odb
+$(FLOW_OUT)/stamps/9_mend.md5: $(FLOW_OUT)/9_close.odb
+$(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_mend.odb
 
 # Stage 1, synthesis by ORFS
 $(FLOW_OUT)/1_synth.odb: $(FLOW_OUT)/stamps/1_synth.md5
@@ -138,8 +140,14 @@ $(FLOW_OUT)/9_close.odb: $(FLOW_OUT)/stamps/9_close.md5
 	$(call RUN_STAGE,9_close_3,close.tcl,CLOSE_PASS=3)
 	@cp $(FLOW_OUT)/9_close_3.odb $@
 
+# Nets that the closing passes routed into the room of the held clock trunk wires are routed again
+# (the ECO's held-wire mend).
+$(FLOW_OUT)/9_mend.odb: $(FLOW_OUT)/stamps/9_mend.md5
+	@rm -f $@
+	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_close.odb MEND_OUT=$@ MEND_NAME=9_mend)
+
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/9_final.md5
-	$(call RUN_STAGE,9_final,final.tcl,FINAL_FROM=$(FLOW_OUT)/9_close.odb)
+	$(call RUN_STAGE,9_final,final.tcl,FINAL_FROM=$(FLOW_OUT)/9_mend.odb)
 
 # GDS by KLayout: the routed DEF with the cells' and SRAMs' own layouts, pins and labels
 # Streamed again when the digest of the DEF, the script, the kit's views or the settings changes.
