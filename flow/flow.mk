@@ -140,11 +140,12 @@ $(FLOW_OUT)/9_close.odb: $(FLOW_OUT)/stamps/9_close.md5
 	$(call RUN_STAGE,9_close_3,close.tcl,CLOSE_PASS=3)
 	@cp $(FLOW_OUT)/9_close_3.odb $@
 
-# Nets that the closing passes routed into the room of the held clock trunk wires are routed again
-# (the ECO's held-wire mend).
+# Nets that break a rule against a clock trunk wire put back by the closing passes are routed again
+# (flow/scripts/held_wire_mend.tcl, as in the ECO).
 $(FLOW_OUT)/9_mend.odb: $(FLOW_OUT)/stamps/9_mend.md5
-	@rm -f $@
-	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_close.odb MEND_OUT=$@ MEND_NAME=9_mend)
+	@rm -f $@ $@.new
+	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_close.odb MEND_OUT=$@.new MEND_NAME=9_mend)
+	@mv $@.new $@
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/9_final.md5
 	$(call RUN_STAGE,9_final,final.tcl,FINAL_FROM=$(FLOW_OUT)/9_mend.odb)
