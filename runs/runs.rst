@@ -53,6 +53,10 @@ r16  RTL 37531a0, flow 3034c8d   GDS        -0.243  -1.30   n/a      0         n
 e5   r16, ECO 3034c8d            ECO GDS    +0.115  0       +0.069   n/a       not run  n/a        r16_gating_on_r15.rst
 r17  RTL c932512, flow a70f8d1   GDS        +0.039  0       +0.073   0         0        1,481,726  r17_e6_reset_mends.rst
 e6   r17, ECO a70f8d1            ECO GDS    +0.040  0       +0.053   n/a       0        1,483,570  r17_e6_reset_mends.rst
-r18  RTL c932512, flow cad5033   GDS        +0.090  0       +0.097   0         not run  n/a        r17_e6_reset_mends.rst
+r18  RTL c932512, flow cad5033   GDS        +0.090  0       +0.097   0         3        1,481,617  r18_r20_frozen_die_and_held_wire_mend.rst
+e7   r18, ECO cad5033            ECO GDS    n/a     n/a     n/a      n/a       not run  n/a        r18_r20_frozen_die_and_held_wire_mend.rst
+r19  RTL c932512, flow 4e379e9   GDS        n/a     n/a     n/a      0         not run  n/a        r18_r20_frozen_die_and_held_wire_mend.rst
+r20  RTL c932512, flow e2dadbd   GDS        +0.090  0       +0.097   0         0        1,481,617  r18_r20_frozen_die_and_held_wire_mend.rst
+e8   r20, ECO e2dadbd            ECO GDS    +0.090  0       +0.077   n/a       0        1,483,544  r18_r20_frozen_die_and_held_wire_mend.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 

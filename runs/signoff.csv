@@ -1,31 +1,31 @@
 name,figure,value
 sakata_gfd,bench_stall_cycles,0
 sakata_gfd,bench_tail_cycles,17930
-sakata_gfd,cell_area_um2,1.48173e+06
-sakata_gfd,core_area_um2,4.46459e+06
-sakata_gfd,die_area_um2,4.55859e+06
-sakata_gfd,excepted_endpoints,3758
+sakata_gfd,cell_area_um2,1.48162e+06
+sakata_gfd,core_area_um2,4.46293e+06
+sakata_gfd,die_area_um2,4.55692e+06
+sakata_gfd,excepted_endpoints,3754
 sakata_gfd,exceptions,20
-sakata_gfd,hold_slack_ns,0.073022
+sakata_gfd,hold_slack_ns,0.096784
 sakata_gfd,max_delays_ns,97.142
 sakata_gfd,period_ns,7.142
-sakata_gfd,power_mw,71.7939
-sakata_gfd,setup_slack_ns,0.038966
+sakata_gfd,power_mw,71.6907
+sakata_gfd,setup_slack_ns,0.090354
 sakata_gfd,synth_cells,101363
-sakata_gfd,timed_endpoints,60262
-sakata_gfd,wire_length_um,6.40234e+06
+sakata_gfd,timed_endpoints,60276
+sakata_gfd,wire_length_um,6.38014e+06
 sakata_gfd_eco,bench_stall_cycles,0
 sakata_gfd_eco,bench_tail_cycles,17930
-sakata_gfd_eco,cell_area_um2,1.48357e+06
-sakata_gfd_eco,core_area_um2,4.46459e+06
-sakata_gfd_eco,die_area_um2,4.55859e+06
-sakata_gfd_eco,excepted_endpoints,3758
+sakata_gfd_eco,cell_area_um2,1.48354e+06
+sakata_gfd_eco,core_area_um2,4.46293e+06
+sakata_gfd_eco,die_area_um2,4.55692e+06
+sakata_gfd_eco,excepted_endpoints,3754
 sakata_gfd_eco,exceptions,20
-sakata_gfd_eco,hold_slack_ns,0.052874
+sakata_gfd_eco,hold_slack_ns,0.076666
 sakata_gfd_eco,max_delays_ns,97.142
 sakata_gfd_eco,period_ns,7.142
-sakata_gfd_eco,power_mw,71.7979
-sakata_gfd_eco,setup_slack_ns,0.039915
+sakata_gfd_eco,power_mw,71.6925
+sakata_gfd_eco,setup_slack_ns,0.089689
 sakata_gfd_eco,synth_cells,101363
-sakata_gfd_eco,timed_endpoints,60262
-sakata_gfd_eco,wire_length_um,6.39782e+06
+sakata_gfd_eco,timed_endpoints,60276
+sakata_gfd_eco,wire_length_um,6.37378e+06
