@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 CONFIG := signoff/sakata_gfd.toml
 
-.PHONY: all model cases bench function coverage early ci signoff clean
+.PHONY: all model cases bench exchange function coverage early ci signoff clean
 
 all: place
 
@@ -19,6 +19,10 @@ cases:
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
 
+# configuration crossing alone, strobes around every kind of reset
+exchange:
+	tests/exchange/run.sh
+
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
@@ -29,11 +33,12 @@ coverage:
 early: build/flow/5_global_place.odb
 	signoff run $(CONFIG) --early build/flow/5_global_place.odb
 
-# continuous integration: model, function checks, flow through global placement, early sign-off
+# continuous integration: model, function checks, crossing sweep, flow through global placement, early sign-off
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	tests/exchange/run.sh
 	$(MAKE) checks-selftest
 	$(MAKE) ci-place NUM_CORES=$(THREADS)
 	$(MAKE) early

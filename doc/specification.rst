@@ -365,12 +365,19 @@ send (a level, synchronized into the ring) after its reset and holds
 
 A strobe on the start edge or while the request is high sets a stale level
 in the ring, which falls one edge after the request and crosses to the core
-through its own synchronizer. The core answers a stale exchange like any
-other but does not count it as its first configuration, so after a core reset
-``pix_tready`` waits for the exchange that follows. An exchange that was
-started before or during a core reset can then never give the first frame an
-older configuration than the ring held at the release. The extra exchange
-keeps ``pix_tready`` within 10 ``ring_clk`` cycles of the later release.
+through its own synchronizer. After a core reset, only an exchange that was
+already outstanding at the release can hold an older configuration than the
+ring held then, so only that exchange is judged by the stale level. The core
+notes whether the request is high in the first cycle in which its
+synchronizers show the ring's levels, two cycles after its internal release.
+If the request is high and the stale level is high too, the core answers the
+exchange like any other but does not count it as its first configuration, and
+``pix_tready`` waits for the exchange that follows. An exchange that starts
+later loaded the send register after the release, so the core takes it even
+when a strobe on its start edge or during it has raised the stale level. The
+value of that strobe follows in the next exchange, as any later write does.
+In every case ``pix_tready`` rises within 10 ``ring_clk`` cycles of the later
+release.
 
 Each domain has its own reset with asynchronous assertion and a two-flop
 release synchronizer, bypassed when ``scan_mode`` is high. The minimum length

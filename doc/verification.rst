@@ -158,6 +158,42 @@ twelve runs in ``design.json``, so ``reset_config`` runs after ``reset_both``
 and ``reset_distance`` after ``reset_core``. Only the first run of a list
 starts from the power-up state, which ``reset_both`` needs.
 
+Crossing sweep
+--------------
+
+The configuration crossing's reset rules depend on where a strobe falls
+against a release, to within a cycle of either clock, so they are swept on
+the module alone (``gfd_config_exchange`` with both release synchronizers and
+a model of the ring's shadow) in ``tests/exchange/exchange_sweep_tb.sv``,
+which ``make exchange`` runs in Verilator. Each case starts with the crossing
+idle and the configuration taken, applies one reset pattern and strobes on
+one edge, on two edges or on three consecutive edges from seven edges before
+the first assertion to 12 edges after it:
+
+========================================  =============================================================
+reset pattern                             variants
+========================================  =============================================================
+core reset alone                          minimum length
+both resets together                      minimum lengths, ``ring_rst_n`` released last
+a second core reset while the core waits  1 to 40 ``clk`` cycles after the first release, in steps of 3
+a ring reset while the core waits         1 to 40 ``clk`` cycles after the core's release, in steps of 3
+========================================  =============================================================
+
+Each pattern starts a quarter and three quarters of a ``clk`` period after a
+clock edge. Every value written and every ring reset gets a new sequence
+number, so that the checks can compare ages. The core's first configuration
+must not be older than the ring's at the core's release, ``pix_tready`` (one
+``clk`` cycle after ``config_valid``) must rise within 400 ns of the later
+release pin, and the last value must be in the core 12 ``ring_clk`` cycles
+after its strobe. Strobes that the ring ignores, while its reset pin is low
+and on the two edges after, count for nothing.
+
+The sweep runs 13,680 cases in about 2 s. On the current RTL it reports no
+error and a longest wait of 341 ns. The RTL before the crossing's last change,
+which judged every exchange by the stale level, fails 648 cases on the bound
+(at most 739.5 ns), and a crossing without the stale level fails 783 cases on
+the age of the first configuration.
+
 Coverage and mutants
 --------------------
 

@@ -6,8 +6,11 @@
 // seen low, so the send register never changes while the core may capture it.
 // Both sides act on levels, so after a reset of either one the other side
 // finishes or repeats the exchange from the levels it finds. A strobe during
-// an outstanding exchange marks its data as stale, and the core does not take
-// a stale capture as its first configuration after a reset.
+// an outstanding exchange marks its data as stale. After a core reset the
+// core does not take a capture as its first configuration if the exchange was
+// already outstanding and stale when the core's synchronizers first read the
+// ring; an exchange that starts after that holds the ring's configuration at
+// the release or a newer one.
 module gfd_config_exchange
   import gfd_pkg::*;
 (
@@ -36,6 +39,9 @@ module gfd_config_exchange
   // core side
   logic    core_req;
   logic    core_newer;
+  logic [1:0] settle;
+  logic    held_req;
+  logic    take;
   logic    config_ack;
   logic    config_ask;
   logic    capture;
@@ -116,24 +122,35 @@ module gfd_config_exchange
   );
 
   // Capture and acknowledge. The ask level runs from the core's reset release
-  // until the first capture that is not stale, and starts an exchange if the
-  // ring is idle.
+  // until the first capture that is taken, and starts an exchange if the ring
+  // is idle.
   //
-  // An exchange that started before or during a core reset may be answered
-  // only after the release, with a newer strobe pending behind it. Its stale
-  // flag rose before the release, so the core sees it with the request and
-  // keeps config_valid low until the exchange that follows.
+  // settle is low until the synchronizers show the ring's levels; settle[1]
+  // rises with the first cycle in which core_req and core_newer are valid.
+  // held_req resets high and then stays high only while the request found in
+  // that cycle stays high, that is, for an exchange that started before or
+  // during the reset. Only such an exchange can hold data older than the
+  // ring's configuration at the release, and only with its stale level high,
+  // so only its capture is judged by core_newer. A request that rises later
+  // loaded the send register after the release; a strobe on its start edge or
+  // during it sets the stale level, but its data follows in the next exchange
+  // like any later write.
   assign capture = core_req & !config_ack;
+  assign take = capture & !(held_req & core_newer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle <= 2'b00;
+      held_req <= 1'b1;
       config_ack <= 1'b0;
       config_valid <= 1'b0;
       config_ask <= 1'b0;
     end else begin
+      settle <= {settle[0], 1'b1};
+      held_req <= held_req & (core_req | !settle[1]);
       config_ack <= core_req;
-      config_valid <= config_valid | (capture & !core_newer);
-      config_ask <= !config_valid & !(capture & !core_newer);
+      config_valid <= config_valid | take;
+      config_ask <= !config_valid & !take;
     end
   end
 
