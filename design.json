@@ -82,7 +82,7 @@
       "+test=short_frames",
       "+test=ring",
       "+test=reset_core,reset_distance",
-      "+test=reset_ring",
+      "+test=reset_ring,reset_release",
       "+test=reset_both,reset_config",
       "+test=parity"
     ]

@@ -146,17 +146,31 @@ run                 what it covers
                     edges before the fall of ``rst_n`` to two edges after it and the last one from 12 edges
                     before its rise to the last edge before it, and once with a ring reset at the same
                     instant. Each reset is followed at once by a 32-line frame, which must use the last
-                    value written, and ``pix_tready`` must rise within its bound.
+                    value written.
 ``reset_distance``  a core reset at its minimum length 0 to 15 ``clk`` cycles after the beat that follows a
                     saturated run on line 0 from column 1 to column 4, 5, 30 or 83. A frame checked in full
                     follows every reset for column 4 and the last one for the other columns.
+``reset_release``   a strobe on each ``ring_clk`` edge from the last one before the release to 12 edges after
+                    it, after a core reset alone at its minimum length (13 cases) and after both resets at
+                    theirs with ``ring_rst_n`` released last (13 cases). Before a core reset alone the ring
+                    holds a configuration with a higher threshold than the whole word written, and the
+                    32-line frame sent 12 ``ring_clk`` cycles after the strobe must show the written one.
+                    After both resets the strobe finds the ring cleared and writes zeros from the third edge
+                    on, so that frame runs on a whole write that follows the strobe.
 ==================  ============================================================================================
+
+After every reset the bench measures the time from the rise of the later
+reset pin to the ``clk`` edge that raises ``pix_tready``, and a wait over 10
+``ring_clk`` cycles (400 ns) fails the run. The wait is measured in time
+because a count of ``ring_clk`` edges is up to a cycle coarser. Each run prints
+its longest wait.
 
 ``+test`` also takes several runs separated by commas, which follow each other
 in one simulation with both resets between them. Sign-off allows at most
-twelve runs in ``design.json``, so ``reset_config`` runs after ``reset_both``
-and ``reset_distance`` after ``reset_core``. Only the first run of a list
-starts from the power-up state, which ``reset_both`` needs.
+twelve runs in ``design.json``, so ``reset_config`` runs after ``reset_both``,
+``reset_distance`` after ``reset_core`` and ``reset_release`` after
+``reset_ring``. Only the first run of a list starts from the power-up state,
+which ``reset_both`` needs.
 
 Crossing sweep
 --------------

@@ -648,15 +648,18 @@ module sakata_gfd_tb;
   endtask
 
   // pix_tready rules and the input stall count. After a reset pix_tready
-  // must rise within 10 ring_clk cycles of the internal release, which
-  // comes two edges after the pin.
-  localparam int READY_EDGES = 13;
-  longint ready_deadline = 0;
-  longint ready_release = 0;
-  longint ready_edges_max = 0;
+  // must rise within 10 ring_clk cycles (400 ns) of the later reset pin's
+  // rise. The wait is measured in time, from the pin to the clk edge that
+  // raises pix_tready, because a count of ring_clk edges is a cycle coarser.
+  localparam real READY_NS = 400.0;
+  realtime ready_release_time = 0.0;
+  realtime ready_rise_time = 0.0;
+  real ready_wait_max = 0.0;
   bit pix_ready_since_reset = 1'b0;
   bit pix_ready_ever = 1'b0;
   longint stall_cycles = 0;
+
+  always @(posedge pix_tready) ready_rise_time = $realtime;
 
   task automatic core_reset_seen();
     queue_head = queue_tail;
@@ -695,10 +698,12 @@ module sakata_gfd_tb;
       if (checking) begin
         if (pix_tready) begin
           if (!pix_ready_since_reset) begin
-            if (ring_host.edges - ready_release > ready_edges_max) ready_edges_max = ring_host.edges - ready_release;
-            if (ring_host.edges > ready_deadline)
-              fail($sformatf("pix_tready rose %0d ring_clk edges after the reset pins rose, more than %0d",
-                             ring_host.edges - ready_release, READY_EDGES));
+            real wait_ns;
+            wait_ns = ready_rise_time - ready_release_time;
+            if (wait_ns > ready_wait_max) ready_wait_max = wait_ns;
+            if (wait_ns > READY_NS)
+              fail($sformatf("pix_tready rose %0.3f ns (%0.3f ring_clk cycles) after the reset release, over %0.0f ns",
+                             wait_ns, wait_ns / 40.0, READY_NS));
           end
           pix_ready_since_reset = 1'b1;
           pix_ready_ever = 1'b1;
@@ -868,8 +873,7 @@ module sakata_gfd_tb;
   endtask
 
   task automatic ready_deadline_from_now();
-    ready_release = ring_host.edges;
-    ready_deadline = ring_host.edges + READY_EDGES;
+    ready_release_time = $realtime;
   endtask
 
   task automatic core_reset();
@@ -1710,6 +1714,122 @@ module sakata_gfd_tb;
     check_status();
   endtask
 
+  // Strobes around the release. Edge n counts rising edges of ring_clk from
+  // the release pin's rise: edge 0 is the last one before it and edge n the
+  // n-th one after it. Each case starts with pix_tready high and no transfer
+  // outstanding, and its frame runs on the configuration that the strobe
+  // wrote, which differs from the one held before in its threshold.
+  localparam int RELEASE_EDGES = 13;
+
+  // true when an instant lies within a nanosecond of an edge of ring_clk
+  function automatic bit near_ring_edge(input realtime instant);
+    real phase;
+    phase = ring_phase(instant);
+    return phase < 1.0 || phase > 19.0;
+  endfunction
+
+  // Core reset at its minimum length, released offset ns after the second
+  // rising edge of ring_clk from now. Both pin edges sit a quarter period
+  // after a rising edge of clk and away from ring_clk edges.
+  task automatic core_reset_after_edge(input real offset);
+    realtime edge_time;
+    realtime fall;
+    @(posedge ring_clk);
+    edge_time = $realtime + 40.0;
+    forever begin
+      @(posedge clk);
+      fall = $realtime + period_ns / 4.0;
+      if (fall + 2.0 * period_ns >= edge_time + offset && !near_ring_edge(fall) &&
+          !near_ring_edge(fall + 2.0 * period_ns))
+        break;
+    end
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    pixels.frame_open = 1'b0;
+    #(2.0 * period_ns);
+    rst_n = 1'b1;
+    ready_deadline_from_now();
+    if ($realtime > edge_time + 39.0)
+      fail($sformatf("bench plan: core reset released %0.3f ns after its ring_clk edge", $realtime - edge_time));
+  endtask
+
+  // a core reset alone, with a whole write strobed on edge n
+  task automatic release_core_case(input int frame, input int n);
+    longint strobe_at;
+    logic [77:0] written;
+    written = scene_config(frame);
+    ring_write(stale_config(written, 20'hF8000, 11'd32));
+    wait_arrival(14);
+    wait_pix_ready();
+
+    strobe_at = ring_host.edges + WRITE_EDGES + 8;
+    fork
+      begin
+        while (ring_host.edges < strobe_at - WRITE_EDGES) ring_host.next_edge();
+        ring_write(written);
+        if (ring_host.strobe_edge != strobe_at)
+          fail($sformatf("bench plan: strobe on edge %0d, planned %0d", ring_host.strobe_edge, strobe_at));
+      end
+      begin
+        while (ring_host.edges < strobe_at - n - 2) ring_host.next_edge();
+        core_reset_after_edge(2.0 + real'((7 * n + seed) % 19));
+        offer_after_reset();
+      end
+    join
+    if (verbose)
+      $display("cycle %0d: core reset, strobe on edge %0d after the release, pix_tready after %0.3f ns", cycle, n,
+               ready_rise_time - ready_release_time);
+
+    wait_arrival(12);
+    run_frame_expect(frame, SEND_COMPLETE);
+    wait_idle(40000);
+  endtask
+
+  // Both resets, the ring pin released last, and a strobe on edge n. The
+  // ring register is clear after its reset and a strobe on the first two
+  // edges after the pin is ignored, so a strobe within 12 edges cannot carry
+  // a whole word. From the third edge on it writes zeros, which keep the
+  // lines value and disable the block. The frame then runs on a whole write
+  // that follows.
+  task automatic release_both_case(input int frame, input int n);
+    longint strobe_at;
+    logic [77:0] written;
+    written = scene_config(frame);
+    ring_write(stale_config(written, 20'hF8000, 11'd32));
+    wait_arrival(14);
+    wait_pix_ready();
+
+    // vary the phase against ring_clk
+    repeat (n % 6) @(posedge clk);
+    fork
+      both_reset();
+      begin
+        @(negedge ring_rst_n);
+        strobe_at = ring_host.edges + n + 2;
+        ring_host.strobe_on_edge(n + 2);
+      end
+    join
+    offer_after_reset();
+    if (verbose)
+      $display("cycle %0d: both resets, strobe on edge %0d after the ring release, pix_tready after %0.3f ns", cycle,
+               n, ready_rise_time - ready_release_time);
+
+    while (ring_host.edges < strobe_at + 12) ring_host.next_edge();
+    if (n >= 3) ring_strobe_model('0);
+    ring_write(written);
+    wait_arrival(12);
+    run_frame_expect(frame, SEND_COMPLETE);
+    wait_idle(40000);
+  endtask
+
+  task automatic plan_reset_release();
+    initial_reset();
+    wait_pix_ready();
+    for (int n = 0; n < RELEASE_EDGES; n++) release_core_case(n % pixels.frame_count, n);
+    for (int n = 0; n < RELEASE_EDGES; n++) release_both_case((n + 1) % pixels.frame_count, n);
+    check_status();
+  endtask
+
   // Main
 
   // Bench state that a run leaves behind, cleared before the next one of
@@ -1721,7 +1841,7 @@ module sakata_gfd_tb;
     headers_seen = 0;
     tail_max = 0;
     stall_cycles = 0;
-    ready_edges_max = 0;
+    ready_wait_max = 0.0;
     pix_ready_ever = 1'b0;
     ready_mode = '{READY_ALWAYS, READY_ALWAYS};
     ready_permille = '{500, 500};
@@ -1773,6 +1893,7 @@ module sakata_gfd_tb;
       "parity": plan_parity();
       "reset_config": plan_reset_config();
       "reset_distance": plan_reset_distance();
+      "reset_release": plan_reset_release();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -1781,7 +1902,8 @@ module sakata_gfd_tb;
     repeat (3000) @(negedge clk);
     if (queue_head != queue_tail || mask_open || desc_open || done_head != done_tail)
       fail("packets left over at the end of the run");
-    $display("pix_tready rose at most %0d ring_clk edges after the reset pins rose", ready_edges_max);
+    $display("pix_tready rose at most %0.3f ns (%0.3f ring_clk cycles) after the later reset pin rose", ready_wait_max,
+             ready_wait_max / 40.0);
     $display("%0d ring reads, status compared in %0d", ring_reads, status_compared);
     $display("%s: %0d frames sent, %0d packets whole, %0d dropped, %0d skipped, %0d cycles", test_name,
              pixels.finished_frame + 1, packets_whole, packets_dropped, skipped_count, cycle - test_start_cycle);
