@@ -199,29 +199,39 @@ number, so that the checks can compare ages. The core's first configuration
 must not be older than the ring's at the core's release, ``pix_tready`` (one
 ``clk`` cycle after ``config_valid``) must rise within 400 ns of the later
 release pin, and the last value must be in the core 12 ``ring_clk`` cycles
-after its strobe. Strobes that the ring ignores, while its reset pin is low
-and on the two edges after, count for nothing.
+after its strobe. A transfer that is outstanding at a core release, with no
+strobe from its start edge to the core's first look (five ``clk`` cycles
+after the pin), must be taken at once, so ``pix_tready`` must rise within
+80 ns. Strobes that the ring ignores, while its reset pin is low and on the
+two edges after, count for nothing.
 
-The sweep runs 13,680 cases in about 2 s. On the current RTL it reports no
-error and a longest wait of 341 ns. The RTL before the crossing's last change,
-which judged every exchange by the stale level, fails 648 cases on the bound
-(at most 739.5 ns), and a crossing without the stale level fails 783 cases on
-the age of the first configuration.
+The sweep runs 13,680 cases in about 2 s, 2,650 of them with a prompt take.
+On the current RTL it reports no error and a longest wait of 341 ns. It fails
+on three faulty crossings:
+
+==========================================================  ====================================================
+crossing                                                    failed cases
+==========================================================  ====================================================
+every stale exchange refused (the RTL before its last       648, over the 400 ns bound (at most 739.5 ns)
+change)
+stale level ignored                                         783, first configuration older than the release's
+stale level's synchronizer input tied high (sign-off's      1,626, no prompt take
+surviving mutant below)
+==========================================================  ====================================================
 
 Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over all runs together,
 and draws mutants from the RTL that the runs must catch. The figures below
-come from the sign-off runs in ``build/verif/cov`` (design, bench and
-coverage) and ``build/verif/mut`` (design, bench and mutants).
+come from ``make function`` at 4632176 (4 threads).
 
 ==================================  ===========================  ======
 measure                             result                       bar
 ==================================  ===========================  ======
-lines                               100% (2,471 of 2,471)        90%
-branches                            100% (1,240 of 1,240)        90%
-mutants, all modules                27 of 30 caught              26
+lines                               100%                         90%
+branches                            100%                         90%
+mutants, all modules                26 of 30 caught              26
 mutants, control logic              16 of 20 caught              14
 ==================================  ===========================  ======
 
@@ -238,14 +248,20 @@ module             code                                 reason
 ``gfd_mask_port``  default item of the state case       From reset on the state holds only its five named codes.
 =================  ===================================  ==========================================================
 
-Seven mutants survive. The first six change nothing that a port shows under
-legal use, and the last needs a timing that no run arranges:
+Eight mutants survive. The first seven change nothing that the
+specification rules on under legal use, and the last needs a timing that no
+run arranges:
 
 * A bank of map set A also enabled for reads while the sampler reads set B.
   The extra read is never selected.
 * One bit of the hold-off counter after a core reset. The hold-off becomes 29
   cycles instead of 31, still longer than the three ``ring_clk`` edges it
   covers.
+* The first stage of the stale level's synchronizer stuck at 1. The core
+  then refuses a transfer that is outstanding at its release though no strobe
+  has come, and takes the next one. ``pix_tready`` then rises 220 to 341 ns
+  after the release instead of within 80 ns, still within its bound, so no
+  bench run fails. The crossing sweep catches it.
 * The beat parity without its reset. It is loaded in every cycle from a
   register that has a reset, so it is cleared one cycle into a reset, before
   any beat can use it.

@@ -26,13 +26,18 @@ endmodule
 // a comparison. The core's first configuration after its release must not be
 // older than the ring's at that release, pix_tready (config_valid one clk
 // later) must rise within 10 ring_clk cycles of the later release pin, and the
-// last value must reach the core within 12 ring_clk cycles of its strobe.
+// last value must reach the core within 12 ring_clk cycles of its strobe. A
+// transfer that is outstanding at the release, with no strobe from its start
+// edge to the core's first look, must be taken at once (within two ring_clk
+// cycles).
 module exchange_sweep_tb;
   import gfd_pkg::*;
 
   localparam real CLK_PERIOD = 7.142;
   localparam real RING_PERIOD = 40.0;
   localparam real BOUND_NS = 10.0 * RING_PERIOD;
+  localparam real LOOK_NS = 5.0 * CLK_PERIOD;
+  localparam real PROMPT_NS = 2.0 * RING_PERIOD;
   localparam int REF = 8;
   localparam int FIRST_OFFSET = -7;
   localparam int LAST_OFFSET = 12;
@@ -125,7 +130,9 @@ module exchange_sweep_tb;
       ring_sequence = number_of(next_value);
       last_strobe_edge = edges;
       last_strobe_time = $realtime;
+      if (waiting && $realtime <= release_time + LOOK_NS) prompt = 1'b0;
     end
+    if (u_exchange.send_start) start_time = $realtime;
   end
 
   // plan bit k strobes on edge plan_base + k
@@ -143,6 +150,9 @@ module exchange_sweep_tb;
 
   // core side bookkeeping
   realtime release_time = 0;
+  realtime start_time = 0;
+  bit prompt = 1'b0;
+  int prompt_cases = 0;
   realtime later_release_time = 0;
   int unsigned floor_sequence = 0;
   bit waiting = 1'b0;
@@ -160,6 +170,12 @@ module exchange_sweep_tb;
         errors++;
         $display("ERROR %s: pix_tready %.1f ns after the later release, over %.0f ns", case_name,
                  ready_time - later_release_time, BOUND_NS);
+      end
+      if (prompt) prompt_cases++;
+      if (prompt && ready_time - release_time > PROMPT_NS) begin
+        errors++;
+        $display("ERROR %s: pix_tready %.1f ns after the release, over %.0f ns with a transfer outstanding and not stale",
+                 case_name, ready_time - release_time, PROMPT_NS);
       end
       if (number_of(core_config) < floor_sequence) begin
         errors++;
@@ -198,10 +214,17 @@ module exchange_sweep_tb;
     later_release_time = release_time;
     floor_sequence = ring_sequence;
     waiting = 1'b1;
+    prompt = u_exchange.config_req && ring_pin && last_strobe_time < start_time;
   endtask
+
+  // a request that falls within LOOK_NS of the release may be missed
+  always @(negedge u_exchange.config_req) begin
+    if (waiting && $realtime <= release_time + LOOK_NS) prompt = 1'b0;
+  end
 
   task automatic ring_assert();
     ring_pin = 1'b0;
+    prompt = 1'b0;
     sequence_number++;
     default_value = value_of(sequence_number);
     ring_sequence = sequence_number;
@@ -316,8 +339,8 @@ module exchange_sweep_tb;
       end
     end
 
-    $display("exchange: %0d cases, %0d errors, longest wait for pix_tready %.1f ns (bound %.0f ns)", cases, errors,
-             wait_max, BOUND_NS);
+    $display("exchange: %0d cases, %0d errors, longest wait for pix_tready %.1f ns (bound %.0f ns), %0d prompt takes",
+             cases, errors, wait_max, BOUND_NS, prompt_cases);
     $finish;
   end
 
