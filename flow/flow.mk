@@ -129,8 +129,20 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/stamps/8_route.md5
 $(FLOW_OUT)/9_post_route.odb: $(FLOW_OUT)/stamps/9_post_route.md5
 	$(call RUN_STAGE,9_post_route,post_route.tcl)
 
+# The global router of this OpenROAD can stop with GRT-0183 (heap underflow in its 3D maze
+# route), as it did on net38089 in run r21's second round. The round's changes are then dropped
+# and its input goes on to the closing passes, which repair on the extraction.
 $(FLOW_OUT)/9_post_route_2.odb: $(FLOW_OUT)/stamps/9_post_route_2.md5
-	$(call RUN_STAGE,9_post_route_2,post_route.tcl,POST_ROUTE_ROUND=2)
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports; rm -f $@; start=$$(date +%s); \
+	if POST_ROUTE_ROUND=2 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/post_route.tcl \
+	  > $(FLOW_OUT)/logs/9_post_route_2.log 2>&1; then :; \
+	elif grep -q '^\[ERROR GRT-0183\]' $(FLOW_OUT)/logs/9_post_route_2.log; then \
+	  grep '^\[ERROR GRT-0183\]' $(FLOW_OUT)/logs/9_post_route_2.log; \
+	  echo "9_post_route_2: global route stopped, round dropped, 9_post_route.odb passed on" \
+	    | tee -a $(FLOW_OUT)/logs/9_post_route_2.log; \
+	  cp $(FLOW_OUT)/9_post_route.odb $@; \
+	else tail -20 $(FLOW_OUT)/logs/9_post_route_2.log; exit 1; fi; \
+	echo "9_post_route_2 $$(( $$(date +%s) - start )) s" | tee $(FLOW_OUT)/logs/9_post_route_2.time
 
 # Up to three closing passes, each on the last one's extraction
 $(FLOW_OUT)/9_close.odb: $(FLOW_OUT)/stamps/9_close.md5

@@ -1,4 +1,4 @@
-# Stage 9: closing passes on the extracted layout, by sizing and slew buffers only
+# Stage 9: closing passes on the extracted layout
 
 source flow/scripts/open.tcl
 source flow/scripts/settings.tcl
@@ -7,8 +7,8 @@ source flow/scripts/settings.tcl
 # The post-route rounds time the nets that they change on placement estimates, which put the
 # drain's gate enables up to 0.3 ns below their extraction (r17: -0.363 estimated against -0.070
 # extracted), and each round's repair_design adds fanout buffers that OpenROAD's diode count
-# asks for. Here the nets keep their topology: cells are only resized or swapped, and a net
-# still over a slew or capacitance limit on the extraction gets one buffer.
+# asks for. In the first pass the nets keep their topology: cells are only resized or swapped,
+# and a net still over a slew or capacitance limit on the extraction gets one buffer.
 set pass $::env(CLOSE_PASS)
 set stage_in [expr {$pass == 1 ? "9_post_route_2" : "9_close_[expr {$pass - 1}]"}]
 set stage_out 9_close_$pass
@@ -134,8 +134,17 @@ foreach violation [split $said \n] {
 }
 puts "macro pin buffers: $macro_buffers"
 
-repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
-  -max_utilization $repair_max_utilization -sequence sizeup,swap
+# A setup miss that the first pass's sizing left is repaired from the second pass on with every
+# move of repair_timing, buffers included, and the next pass's extraction judges the result. In
+# r21 the second round was dropped, and sizing and pin swaps left -0.093 ns at a ray-fit
+# register whose path has single-size cells and a loaded flop output.
+if {$pass == 1} {
+  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization -sequence sizeup,swap
+} else {
+  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization
+}
 # Upsized drivers make their paths faster, so hold is repaired where it fell under 30 ps. The
 # rounds' 0.1 ns covers estimates of new nets, which sizing does not make, and would buffer
 # every endpoint between the two (r17 left the fast corner at +0.092 ns).
