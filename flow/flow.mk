@@ -46,8 +46,8 @@ INPUTS_9_post_route := $(FLOW_OUT)/8_route.odb flow/scripts/post_route.tcl flow/
   flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_9_post_route_2 := $(FLOW_OUT)/9_post_route.odb flow/scripts/post_route.tcl flow/scripts/extract.tcl \
   flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
-INPUTS_9_close := $(FLOW_OUT)/9_post_route_2.odb flow/scripts/close.tcl eco/eco_route.tcl flow/scripts/extract.tcl \
-  flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_9_close := $(FLOW_OUT)/9_post_route_2.odb flow/scripts/close.tcl flow/scripts/useful_skew.tcl eco/eco_route.tcl \
+  flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_9_mend := $(FLOW_OUT)/9_close.odb flow/scripts/held_wire_mend.tcl eco/eco_route.tcl $(COMMON_TCL)
 INPUTS_9_final := $(FLOW_OUT)/9_mend.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
 SETTINGS := NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \

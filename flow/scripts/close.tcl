@@ -7,8 +7,8 @@ source flow/scripts/settings.tcl
 # The post-route rounds time the nets that they change on placement estimates, which put the
 # drain's gate enables up to 0.3 ns below their extraction (r17: -0.363 estimated against -0.070
 # extracted), and each round's repair_design adds fanout buffers that OpenROAD's diode count
-# asks for. In the first pass the nets keep their topology: cells are only resized or swapped,
-# and a net still over a slew or capacitance limit on the extraction gets one buffer.
+# asks for. Here the data nets keep their topology: cells are only resized or swapped, and a net
+# still over a slew or capacitance limit on the extraction gets one buffer.
 set pass $::env(CLOSE_PASS)
 set stage_in [expr {$pass == 1 ? "9_post_route_2" : "9_close_[expr {$pass - 1}]"}]
 set stage_out 9_close_$pass
@@ -134,17 +134,23 @@ foreach violation [split $said \n] {
 }
 puts "macro pin buffers: $macro_buffers"
 
-# A setup miss that the first pass's sizing left is repaired from the second pass on with every
-# move of repair_timing, buffers included, and the next pass's extraction judges the result. In
-# r21 the second round was dropped, and sizing and pin swaps left -0.093 ns at a ray-fit
-# register whose path has single-size cells and a loaded flop output.
-if {$pass == 1} {
-  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
-    -max_utilization $repair_max_utilization -sequence sizeup,swap
-} else {
-  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
-    -max_utilization $repair_max_utilization
+# From the second pass on, the capture flop of a path that sizing left failing gets one more
+# clock buffer, as after the tree (flow/scripts/useful_skew.tcl), where the paths that it
+# launches and its hold have room and its clock stays a buffer's delay ahead of the tree's latest
+# register clock. In r21 the second round was dropped, and sizing and pin swaps stopped at
+# -0.093 ns at a ray-fit register, on a path of single-size cells from a flop output at 0.121 pF.
+# repair_timing's own buffering reads the incremental router's trees and stopped on a routed
+# net's partial tree there (RSZ-0074).
+if {$pass > 1} {
+  source flow/scripts/useful_skew.tcl
+  set latest_clock 0
+  foreach pin [all_registers -clock_pins] {
+    set latest_clock [expr {max($latest_clock, [get_property $pin arrival_max_rise])}]
+  }
+  puts "useful skew buffers: [useful_skew $skew_buffer 0 0.4 0.2 [expr {$latest_clock - $skew_buffer_delay}]]"
 }
+repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 \
+  -max_utilization $repair_max_utilization -sequence sizeup,swap
 # Upsized drivers make their paths faster, so hold is repaired where it fell under 30 ps. The
 # rounds' 0.1 ns covers estimates of new nets, which sizing does not make, and would buffer
 # every endpoint between the two (r17 left the fast corner at +0.092 ns).
