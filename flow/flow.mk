@@ -153,11 +153,13 @@ $(FLOW_OUT)/9_close.odb: $(FLOW_OUT)/stamps/9_close.md5
 	@cp $(FLOW_OUT)/9_close_3.odb $@
 
 # Nets that break a rule against a clock trunk wire put back by the closing passes are routed again
-# (flow/scripts/held_wire_mend.tcl, as in the ECO).
+# (flow/scripts/held_wire_mend.tcl, as in the ECO). With nothing to route, the mend copies its
+# input with that file's date, so the output is touched to stay newer than its stamp.
 $(FLOW_OUT)/9_mend.odb: $(FLOW_OUT)/stamps/9_mend.md5
 	@rm -f $@ $@.new
 	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_close.odb MEND_OUT=$@.new MEND_NAME=9_mend)
 	@mv $@.new $@
+	@touch $@
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/9_final.md5
 	$(call RUN_STAGE,9_final,final.tcl,FINAL_FROM=$(FLOW_OUT)/9_mend.odb)
