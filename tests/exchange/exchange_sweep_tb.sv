@@ -1,24 +1,6 @@
 // Configuration crossing alone: strobes around core and ring resets
 `timescale 1ns/1ps
 
-// Behavioral stand-in for the IHP latch-based clock gate
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) enable = GATE | SCE;
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule
-
 // Each case starts from an idle crossing with the configuration taken, applies
 // one reset pattern around reference edge REF of ring_clk and strobes on up to
 // three edges near it. Every written value and every ring reset gets a new

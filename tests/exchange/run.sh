@@ -11,7 +11,7 @@ mkdir -p "$work"
 rtl=$root/rtl
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module exchange_sweep_tb -Mdir "$work/obj" -j 4 \
   "$rtl/gfd_pkg.sv" "$rtl/gfd_sync.sv" "$rtl/gfd_reset_sync.sv" "$rtl/gfd_icg.sv" "$exchange" \
-  "$root/tests/exchange/exchange_sweep_tb.sv" > "$work/build.log" 2>&1 \
+  "$root/scripts/checks/scan_cells.v" "$root/tests/exchange/exchange_sweep_tb.sv" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "exchange: FAIL build"; exit 1; }
 
 status=0
