@@ -207,6 +207,28 @@ set slew_buffer_sizes {sg13g2_buf_4 0.12e-12 sg13g2_buf_8 0.25e-12 sg13g2_buf_16
 if {$pass > 1} {
   set_max_transition [expr {$eco_data_transition - 0.03}] [current_design]
 }
+# buffer_electrical looks a net up again by its escaped name, which misses a net named after a
+# bus port's bit: in e9's third pass a pin on mask_tdata[9] stopped it with a TypeError. Such a
+# net gets its buffer here first, halfway along the net's terminals as buffer_electrical places
+# a port's.
+with_output_to_variable said { report_check_types -max_slew -max_capacitance -violators }
+set bus_net_buffers 0
+set bus_nets [dict create]
+foreach line [split $said \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $bus_nets [get_full_name $net]]} continue
+  if {[get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $net]]] ne ""} continue
+  dict set bus_nets [get_full_name $net] 1
+  set box [[sta::sta_to_db_net $net] getTermBBox]
+  insert_buffer -buffer_cell [electrical_buffer_cell $net $slew_buffer_sizes] -net $net \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name eco_bus_${pass}_$bus_net_buffers -net_name eco_bus_net_${pass}_$bus_net_buffers
+  incr bus_net_buffers
+}
+puts "bus net buffers: $bus_net_buffers"
 buffer_electrical $slew_buffer_sizes 2 eco_slew_$pass eco_slew_net_$pass
 puts "slew buffers: $electrical_buffers"
 elapsed "slew left over"
