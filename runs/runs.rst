@@ -58,5 +58,7 @@ e7   r18, ECO cad5033            ECO GDS    n/a     n/a     n/a      n/a       n
 r19  RTL c932512, flow 4e379e9   GDS        n/a     n/a     n/a      0         not run  n/a        r18_r20_frozen_die_and_held_wire_mend.rst
 r20  RTL c932512, flow e2dadbd   GDS        +0.090  0       +0.097   0         0        1,481,617  r18_r20_frozen_die_and_held_wire_mend.rst
 e8   r20, ECO e2dadbd            ECO GDS    +0.090  0       +0.077   n/a       0        1,483,544  r18_r20_frozen_die_and_held_wire_mend.rst
+r21  RTL 616cb67, flow 0228d2a   GDS        +0.023  0       +0.088   0         0        1,479,663  r21_e9_crossing_mend.rst
+e9   r21, ECO 55c1e47            ECO GDS    +0.026  0       +0.068   n/a       0        1,481,632  r21_e9_crossing_mend.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
