@@ -72,7 +72,9 @@ eco-checks: $(ECO_OUT)/final.odb
 	  $(ECO_CHECKS_OUT)/eco_touched.txt); \
 	$(MAKE) --no-print-directory checks FINAL_ODB=$(ECO_OUT)/final.odb FINAL_SPEF=$(ECO_OUT)/final_slow.spef \
 	  FINAL_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(BASE_OUT)/logs/5_global_place.log \
-	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	  CLOCK_SLEW_MODES="func=$(FUNC_SDC),eco/constraints/sakata_gfd_eco_func.sdc shift=$(SHIFT_SDC),eco/constraints/sakata_gfd_eco_shift.sdc" \
+	  || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "eco-checks: failed"; exit 1; fi; \
 	echo "eco-checks: all passed"
 

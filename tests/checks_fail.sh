@@ -70,6 +70,22 @@ expect_fail clock_tree_bad "FAIL clk skew" $checks/clock_tree.tcl "$work/skew.od
 expect_fail clock_tree_missing "clock-tree: FAIL cannot read" \
   $checks/clock_tree.tcl "$work/none.odb" $cases/checks_layout/clock.sdc "$missing/final.spef"
 
+# Clock-path transition, on the layout without faults with hand-made parasitics for every corner
+for kind in within over; do
+  mkdir -p "$work/parasitics_$kind"
+  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+    cp $cases/checks_clock_slew/$kind.spef "$work/parasitics_$kind/$corner.spef"
+  done
+done
+expect_pass clock_slew_good $checks/clock_slew.tcl "$work/none.odb" "$work/parasitics_within" \
+  func=$cases/checks_clock_slew/clock_slew.sdc
+expect_fail clock_slew_bad "FAIL func slow_1p08V_125C clk: 9 pins over 0.50 ns" $checks/clock_slew.tcl \
+  "$work/none.odb" "$work/parasitics_over" func=$cases/checks_clock_slew/clock_slew.sdc
+expect_fail clock_slew_no_limit "set no clock-path transition limit" $checks/clock_slew.tcl \
+  "$work/none.odb" "$work/parasitics_within" func=$cases/checks_layout/clock.sdc
+expect_fail clock_slew_missing "clock-slew: FAIL func slow_1p08V_125C: cannot read" $checks/clock_slew.tcl \
+  "$work/none.odb" "$missing/parasitics" func=$cases/checks_clock_slew/clock_slew.sdc
+
 # Hold-cell share
 expect_pass hold_share_good $checks/hold_share.tcl "$work/none.odb"
 expect_fail hold_share_bad "FAIL hold cells take" $checks/hold_share.tcl "$work/hold.odb"
@@ -118,7 +134,7 @@ CHECK_WORK=$work/scan_shift expect_fail scan_shift_missing "scan-shift: FAIL can
   $checks/scan_shift.sh $cases/checks_scan_shift/sakata_gfd.v "$missing/5_global_place.log"
 
 # The make target with every input missing
-expect_fail make_missing "checks: 6 of 6 failed" \
+expect_fail make_missing "checks: 7 of 7 failed" \
   make --no-print-directory checks CHECKS_OUT="$work/make" DESIGN_JSON="$missing/design.json" \
   FINAL_ODB="$missing/final.odb" FINAL_SPEF="$missing/final.spef" FINAL_NETLIST="$missing/final.v" \
   SCAN_CHAINS="$missing/5_global_place.log" SIGNOFF_OUT="$missing/signoff"
