@@ -314,6 +314,11 @@ script                what it checks                                      limit 
                       (SRAM ``A_CLK`` and ``B_CLK`` included, through                                     SPEF of the same layout, read without a
                       the clock gates) and skew, per clock, slow corner,                                  warning (without a SPEF, estimated
                       propagated clocks                                                                   parasitics of the placement)
+``clock_slew.tcl``    transition at every pin on a clock path, from the   the SDC's ``set_max_transition  database, sign-off's ``parasitics/``
+                      port's net to the register and SRAM clock pins      -clock_path`` (0.5 ns); every   folder (one SPEF per corner) and each
+                      (through buffers, inverters and clock gates), in    SDC of a mode that sets it      mode's SDCs
+                      each mode at the slow, typical and fast corners,    must agree
+                      one session each, propagated clocks
 ``hold_share.tcl``    area of hold cells (``hold*`` instances and         under 10%                       database, optional extra name patterns
                       ``sg13g2_dlygate*`` cells) over standard-cell area
                       without fill, decap, taps and antenna diodes
@@ -335,33 +340,38 @@ script                what it checks                                      limit 
                       left out)
 ====================  ==================================================  ==============================  ========================================
 
-``make checks`` runs all six on the final layout, one after the other, and
+``make checks`` runs all seven on the final layout, one after the other, and
 writes the output of each to ``build/checks/NAME.log``. It prints one PASS or
 FAIL line per check, runs every check even when an earlier one failed, and
 fails if any of them failed. A check counts as passed only when its script
 exits with 0 and its log ends with its PASS line, so a script that stops early
 never passes. The inputs are make variables:
 
-==================  ==========================================  ===========================================
-variable            default                                     read by
-==================  ==========================================  ===========================================
-``DESIGN_JSON``     ``design.json``                             ``four_state.sh``
-``FINAL_ODB``       ``build/flow/final.odb``                    clock tree, hold share, grid current, outline
-``FINAL_SPEF``      ``build/flow/final.spef``                   clock tree
-``FINAL_SDC``       ``flow/constraints/sakata_gfd_func.sdc``    clock tree
-``FINAL_NETLIST``   ``build/flow/final.v``                      scan flush
-``SCAN_CHAINS``     ``build/flow/logs/5_global_place.log``      scan flush
-``SIGNOFF_OUT``     ``build/signoff/sakata_gfd``                grid current, from its ``ir/`` folder
-``FROZEN_OUTLINE``  empty                                       outline, as ``WIDTH HEIGHT`` in um
-==================  ==========================================  ===========================================
+====================  ==========================================  ===========================================
+variable              default                                     read by
+====================  ==========================================  ===========================================
+``DESIGN_JSON``       ``design.json``                             ``four_state.sh``
+``FINAL_ODB``         ``build/flow/final.odb``                    clock tree, clock-path transition, hold share, grid
+                                                                  current, outline
+``FINAL_SPEF``        ``build/flow/final.spef``                   clock tree
+``FINAL_SDC``         ``flow/constraints/sakata_gfd_func.sdc``    clock tree
+``FINAL_NETLIST``     ``build/flow/final.v``                      scan flush
+``SCAN_CHAINS``       ``build/flow/logs/5_global_place.log``      scan flush
+``SIGNOFF_OUT``       ``build/signoff/sakata_gfd``                grid current, from its ``ir/`` folder;
+                                                                  clock-path transition, from ``parasitics/``
+``CLOCK_SLEW_MODES``  ``func=`` and ``shift=`` the base's SDCs      clock-path transition, as ``NAME=SDC[,SDC]``
+``FROZEN_OUTLINE``    empty                                       outline, as ``WIDTH HEIGHT`` in um
+====================  ==========================================  ===========================================
 
 ``make eco-checks`` runs ``eco_frozen.tcl`` on the ECO against its base, then
-the six on the ECO's layout (``build/eco``), with the grid current read from
-the ECO's sign-off run (``build/signoff/sakata_gfd_eco``); its logs go to
+the seven on the ECO's layout (``build/eco``), with the grid current and the
+parasitics read from the ECO's sign-off run (``build/signoff/sakata_gfd_eco``)
+and the ECO's constraints read after the base's; its logs go to
 ``build/eco/checks``.
 
 The grid current check needs sign-off's IR results of the same layout, from
-the full run or from ``--only ir``. Typical calls, from the repository root::
+the full run or from ``--only ir``, and the clock-path transition check its
+parasitics, from the full run or from ``--only electrical``. Typical calls, from the repository root::
 
   make checks                                   # after make final and make signoff
   signoff run signoff/sakata_gfd.toml --only ir --out build/signoff/ir
@@ -390,6 +400,18 @@ has the name of an instance is read that way, because a subnode such as
 ``clock_trunk_1:21`` is taken for a pin of the instance ``clock_trunk_1``. On a
 routed layout whose trunk nets had the names of their buffers, the reader gave
 over 1,000 such warnings on 9 nets and the check failed on them.
+
+``clock_slew.tcl`` stands in for a check that sign-off's slew items do not
+make. Sign-off reads the SDC's limits into OpenSTA, which passes
+``set_max_transition -clock_path`` by, with the clock ideal or propagated: on
+the small self-test layout a clock pin at 0.04 ns was not reported against a
+limit of 0.01 ns. Its slew items therefore hold clock pins to the 1.2 ns data
+limit only. The check walks each clock as ``clock_tree.tcl`` does and reads
+the worst transition, rise or fall, at every pin on the way: the port, each
+net's driver and each load. Its self-test runs it on the small layout with
+hand-made parasitics (``tests/cases/checks_clock_slew/``, from
+``make_spef.py`` there): light wires pass, and 0.4 pF and 600 ohm on each
+clock pin fail with 9 pins over the limit.
 
 ``grid_current.py`` reads the rows of each ``NET.current.csv`` (node layer
 and position for both ends in um, current in A). A row on one layer is judged

@@ -48,7 +48,9 @@ INPUTS_9_post_route_2 := $(FLOW_OUT)/9_post_route.odb flow/scripts/post_route.tc
   flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
 INPUTS_9_close := $(FLOW_OUT)/9_post_route_2.odb flow/scripts/close.tcl flow/scripts/useful_skew.tcl eco/eco_route.tcl \
   flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/electrical.tcl $(FUNC_SDC) $(COMMON_TCL)
-INPUTS_9_mend := $(FLOW_OUT)/9_close.odb flow/scripts/held_wire_mend.tcl eco/eco_route.tcl $(COMMON_TCL)
+INPUTS_9_clock_port := $(FLOW_OUT)/9_close.odb flow/scripts/clock_port.tcl flow/scripts/extract.tcl \
+  flow/scripts/route_layers.tcl eco/eco_route.tcl $(FUNC_SDC) $(COMMON_TCL)
+INPUTS_9_mend := $(FLOW_OUT)/9_clock_port.odb flow/scripts/held_wire_mend.tcl eco/eco_route.tcl $(COMMON_TCL)
 INPUTS_9_final := $(FLOW_OUT)/9_mend.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(COMMON_TCL)
 SETTINGS := NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
@@ -83,7 +85,8 @@ $(FLOW_OUT)/stamps/8_route.md5: $(FLOW_OUT)/7_cts.odb
 $(FLOW_OUT)/stamps/9_post_route.md5: $(FLOW_OUT)/8_route.odb
 $(FLOW_OUT)/stamps/9_post_route_2.md5: $(FLOW_OUT)/9_post_route.odb
 $(FLOW_OUT)/stamps/9_close.md5: $(FLOW_OUT)/9_post_route_2.odb
-$(FLOW_OUT)/stamps/9_mend.md5: $(FLOW_OUT)/9_close.odb
+$(FLOW_OUT)/stamps/9_clock_port.md5: $(FLOW_OUT)/9_close.odb
+$(FLOW_OUT)/stamps/9_mend.md5: $(FLOW_OUT)/9_clock_port.odb
 $(FLOW_OUT)/stamps/9_final.md5: $(FLOW_OUT)/9_mend.odb
 
 # Stage 1, synthesis by ORFS
@@ -152,12 +155,20 @@ $(FLOW_OUT)/9_close.odb: $(FLOW_OUT)/stamps/9_close.md5
 	$(call RUN_STAGE,9_close_3,close.tcl,CLOSE_PASS=3)
 	@cp $(FLOW_OUT)/9_close_3.odb $@
 
-# Nets that break a rule against a clock trunk wire put back by the closing passes are routed again
+# A buffered feed from each clock port whose tree root stands far from its pin (flow/scripts/clock_port.tcl).
+# A port that needs none has its input copied, with that file's date, so the output is touched.
+$(FLOW_OUT)/9_clock_port.odb: $(FLOW_OUT)/stamps/9_clock_port.md5
+	@rm -f $@ $@.new
+	$(call RUN_STAGE,9_clock_port,clock_port.tcl,CLOCK_PORT_IN=$(FLOW_OUT)/9_close.odb CLOCK_PORT_OUT=$@.new)
+	@mv $@.new $@
+	@touch $@
+
+# Nets that break a rule against a clock trunk wire put back by the closing passes and the feeds are routed again
 # (flow/scripts/held_wire_mend.tcl, as in the ECO). With nothing to route, the mend copies its
 # input with that file's date, so the output is touched to stay newer than its stamp.
 $(FLOW_OUT)/9_mend.odb: $(FLOW_OUT)/stamps/9_mend.md5
 	@rm -f $@ $@.new
-	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_close.odb MEND_OUT=$@.new MEND_NAME=9_mend)
+	$(call RUN_STAGE,9_mend,held_wire_mend.tcl,MEND_IN=$(FLOW_OUT)/9_clock_port.odb MEND_OUT=$@.new MEND_NAME=9_mend)
 	@mv $@.new $@
 	@touch $@
 
