@@ -3,7 +3,7 @@
 # The tree builder puts each clock's root where its sinks are and leaves the wire from the port to
 # it unbuffered. ring_clk enters on the north edge, and its roots stand in band B, 450 and 1,150 um
 # away: on r21's extraction the port's driving cell (the SDC's sg13g2_buf_4) gave 0.61 ns at the
-# root's input, against the SDC's clock-path limit of 0.5 ns. The timer does not check that limit,
+# root's input and 0.51 ns at the port, against the SDC's clock-path limit of 0.5 ns. The timer does not check that limit,
 # so nothing before sign-off saw it.
 # A clock port whose net reaches a load farther than clock_port_reach gets a buffer beside its pin,
 # which takes every load of the port. While a net of that feed has a load farther than
@@ -215,7 +215,8 @@ set file [open $reports/$stage_out.rpt w]
 puts $file [format "clock port feeds: %s; clock-path limit %.2f ns" $feeds $clock_limit]
 set over 0
 foreach pin $pins {
-  set slew [get_property $pin slew_max]
+  # Both edges: slew_max alone gave a port's falling edge.
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   set line [format "  %-40s %.4f ns%s" [get_full_name $pin] $slew [expr {$slew > $clock_limit ? "  over" : ""}]]
   puts $file $line
   puts $line

@@ -133,10 +133,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
       if {$pin eq "" || $pin eq "NULL"} {
         fail "timer has no pin $name"
       }
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} {
+      # slew_max alone gave a port's falling edge (r21: ring_clk 0.417 ns, rising 0.506 ns).
+      set rise [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if {![string is double -strict $rise] || ![string is double -strict $fall]} {
         fail "no slew at $name"
       }
+      set slew [expr {max($rise, $fall)}]
       incr checked
       if {$slew > [lindex $worst 0]} { set worst [list $slew $name] }
       if {$slew > $limit} { lappend over [list $slew $name] }
