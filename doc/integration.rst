@@ -106,7 +106,7 @@ netlist, parasitics, constraints   read by OpenSTA alone, every net with a load 
                                    slacks of each mode equal those of the routed database
 =================================  ================================================================
 
-On the layout of run r21 (``make views-base``) every check passed. The
+On the layout of run r22 (``make views-base``) every check passed. The
 models matched flat timing within 3.1 ps, for example:
 
 ======  ==================  =============  =========  =========
@@ -115,7 +115,7 @@ corner  port                arc            flat ns    model ns
 slow    ``pix_tdata[0]``    setup          -1.426     -1.426
 slow    ``pix_tdata[0]``    hold           1.552      1.552
 slow    ``desc_tdata[0]``   clock to out   3.143      3.141
-fast    ``ring_out``        clock to out   0.857      0.855
+fast    ``ring_out``        clock to out   0.839      0.837
 ======  ==================  =============  =========  =========
 
 Each check was seen to fail on a bad view: the slow model given as the fast
@@ -145,16 +145,23 @@ Clocks and resets
 clock          functional  shift       insertion in the models, slow / typical / fast
 =============  ==========  ==========  =====================================================
 ``clk``        7.142 ns    50 ns       2.05 to 2.55 / 1.32 to 1.65 / 0.92 to 1.14 ns
-``ring_clk``   40 ns       50 ns       0.92 to 1.13 / 0.63 to 0.78 / 0.46 to 0.56 ns
+``ring_clk``   40 ns       50 ns       1.13 to 1.22 / 0.73 to 0.80 / 0.50 to 0.55 ns
 =============  ==========  ==========  =====================================================
 
 The insertion is the minimum and maximum clock tree path of each clock pin in
-the timing models of run r21's views (``make views-base``, read by
+the timing models of run r22's views (``make views-base``, read by
 ``scripts/model_clock_paths.py``), from an ideal edge at the pin and without
 derates. The sign-off constraints drive each clock pin through a cell and
 derate by 5%; with both, the own clock-tree check reads 2.722 ns of insertion
-on ``clk`` and 1.572 ns on ``ring_clk`` at the slow corner. The ECO revision
-has the same tree, and its models read the same figures within 1 ps.
+on ``clk`` and 1.376 ns on ``ring_clk`` at the slow corner. The ECO revision
+has the same tree, and its models read the same figures within 2 ps.
+
+The ``ring_clk`` pin drives one ``sg13g2_buf_16`` 13 um inside the north
+edge, which feeds the tree's roots in band B through two more
+(``clock_port_ring_clk_0`` to ``_2``). The pin's load in the models is
+18.8 fF. Up to r21 the pin drove 0.27 pF of wire to the roots, and with the
+``sg13g2_buf_4`` of the sign-off constraints the pin's rising edge was
+0.506 ns at the slow corner, over the clock-path limit of 0.5 ns.
 
 ``clk`` must come from the chip's clock root at the south-west corner. The
 block's tree starts at the pin, so the chip's tree treats the ``clk`` pin as a
@@ -225,9 +232,9 @@ edges. The SRAMs' array supply is tied to ``VDD`` inside.
 ========================================  ====================  ==========================
 figure                                    value                 run
 ========================================  ====================  ==========================
-power, workload activity, typical corner  70.6 mW               r21, sign-off power
-static IR drop of the block, each rail    0.33% (4.0 mV)        r21, sign-off ir
-worst strap current against DC limit      25.9% (Metal1, VDD)   r21, grid-current check
+power, workload activity, typical corner  70.6 mW               r22, sign-off power
+static IR drop of the block, each rail    0.33% (4.0 mV)        r22, sign-off ir
+worst strap current against DC limit      25.9% (Metal1, VDD)   r22, grid-current check
 ========================================  ====================  ==========================
 
 The power is sign-off's figure for the testbench's workload run, which is
@@ -236,7 +243,7 @@ lines) come back to back with no blanking, so post-frame work is
 overweighted about 30 times against 1536-line frames at 60 fps, and the idle
 time of the blanking is absent. Its data activity is low, and combinational
 cells draw 1.3% of the figure. The clock network draws about 92%: clock
-buffers and clock gates 36.3 mW, flip-flops 28.5 mW (r21). The IR drop was
+buffers and clock gates 36.4 mW, flip-flops 28.5 mW (r22). The IR drop was
 computed at this power.
 
 The block's drop was computed with every TopMetal2 strap held at the supply,
@@ -263,23 +270,22 @@ It is a script on the routed base database, so outline, pins, macros, power
 grid and clock tree are those of the base revision, and the chip needs no
 change beyond the new views.
 
-The ECO revision of run e9 (on r21's layout) added 93 instances, among them
-74 slew buffers, one buffer on the net of ``mask_tdata[9]`` and 12 antenna
-diodes, resized 15 and moved 8; its held-wire mend found no net to route
-again. Counted by ``make eco-checks`` against r21's
-routed database:
+The ECO revision of run e10 (on r22's layout) added 93 instances, among them
+75 slew buffers, resized 15 and moved 8; its held-wire
+mend found no net to route again. Counted by ``make eco-checks`` against
+r22's routed database:
 
 ===================================  ==================  ==============
 figure                               limit               ECO revision
 ===================================  ==================  ==============
-instances touched                    5% of instances     108 of 74,932
+instances touched                    5% of instances     108 of 74,935
                                                          (0.14%)
 largest move of an existing cell     5 um                4.80 um
 hold cells, share of cell area       under 10%           1.60%
 macros and power grid shapes         unchanged           unchanged
 ===================================  ==================  ==============
 
-Its views (``make views-eco``, run e9) passed every check above. The models
+Its views (``make views-eco``, run e10) passed every check above. The models
 matched flat timing within 3.1 ps, for example:
 
 ======  ==================  =============  =========  =========
@@ -288,12 +294,12 @@ corner  port                arc            flat ns    model ns
 slow    ``pix_tdata[0]``    setup          -1.426     -1.426
 slow    ``pix_tdata[0]``    hold           1.552      1.552
 slow    ``desc_tdata[0]``   clock to out   3.144      3.142
-fast    ``ring_out``        clock to out   0.857      0.855
+fast    ``ring_out``        clock to out   0.841      0.838
 ======  ==================  =============  =========  =========
 
 The ECO changes no pin, port budget or clock tree cell. Rerouting moved
 some clock wires beside the changed nets, and the own clock-tree check reads
-2.722 ns of insertion and 0.476 ns of skew on ``clk`` in e9, as in r21.
+2.722 ns of insertion and 0.476 ns of skew on ``clk`` in e10, as in r22.
 
 The mended layout
 -----------------
@@ -307,48 +313,51 @@ configuration at the release has arrived, within the bound of 10
 ``ring_clk`` cycles, also when a strobe comes just after the release. No pin
 or port budget changes.
 
-Its layout, run r21 with the ECO revision e9 on it, keeps release 1.0's
+Its layout, run r22 with the ECO revision e10 on it, keeps release 1.0's
 outline. The pin placer sets each group along its edge by the netlist, so the
 pixel-input group on the west edge and the descriptor and mask groups on the
-east edge sit 3.36 um further south than in release 1.0, as in r20 (the
-table under Placement and pins is r21's); every other pin is where it was, and the chip
-takes the new abstract. Release 1.1 is not made, since
-its power and cell-area goals are missed, but r21 and e9 are signed off in
+east edge sit 3.36 um further south than in release 1.0, as in r20 and r21
+(the table under Placement and pins is r21's, and r22's pins are r21's);
+every other pin is where it was, and the chip takes the new abstract. r22
+adds the buffered feed of the ``ring_clk`` pin (Clocks and resets); r21 and
+e9, the layouts delivered before it, break the clock-path transition limit
+there (README, Open items). Release 1.1 is not made, since
+its power and cell-area goals are missed, but r22 and e10 are signed off in
 every other check (Sign-off status below), and their views are the ones to
-integrate. Against release 1.0, r21 reads 70.6 mW for the workload
-(86.7 mW) and 1,479,663 um2 of standard cells (1,582,229 um2), mostly from
+integrate. Against release 1.0, r22 reads 70.6 mW for the workload
+(86.7 mW) and 1,479,799 um2 of standard cells (1,582,229 um2), mostly from
 tie cells shared after placement and smaller clock-tree leaves.
 
 Sign-off status
 ---------------
 
-Run r21 (base revision) and e9 (ECO revision on r21's layout) were judged by
-``make signoff SIGNOFF_FLAGS=--record`` at 0228d2a and by the same sign-off
-command for the ECO at 55c1e47. Each gave
+Run r22 (base revision) and e10 (ECO revision on r22's layout) were judged by
+``make signoff SIGNOFF_FLAGS=--record`` at 5a8e41c. Each gave
 ``SIGNOFF OPEN``: the goals check is open on the release 1.1 goals (power
 65.0 mW, cell area 1,455,000 um2), which are on the pending list, and every
 other check passed. The own checks passed on each.
 
 ===========  ==========================================  ===================================  ===================================
-group        checks                                      base revision, r21                   ECO revision, e9
+group        checks                                      base revision, r22                   ECO revision, e10
 ===========  ==========================================  ===================================  ===================================
 function     bench, coverage, mutants, RTL comparison,   pass                                 pass
              equivalence, gate-level simulation
 constraints  crossings, constraints, exceptions, SDC,    pass                                 pass
              corners
-layout       structure, macros, placement, routing,      pass                                 pass, and frozen against r21
+layout       structure, macros, placement, routing,      pass                                 pass, and frozen against r22
              antennas, grid, LVS
 DRC          the kit's decks                             pass (no marker)                     pass (no marker)
-slack        setup and hold, both modes                  pass (setup +0.023 ns, hold          pass (setup +0.026 ns, hold
+slack        setup and hold, both modes                  pass (setup +0.023 ns, hold          pass (setup +0.027 ns, hold
                                                          +0.088 ns, 40 ps uncertainty)        +0.068 ns, 60 ps uncertainty)
 clocks       clock-pin slew, tree                        pass (74 ps)                         pass (74 ps)
 electrical   slew, capacitance, fanout, port buffers     pass (data slew 1.2 ns)              pass (data slew 0.75 ns)
 parasitics   every loaded net extracted                  pass                                 pass
 power, ir    power and IR drop                           pass (70.6 mW, 0.33%)                pass (70.6 mW, 0.33%)
 goals        release 1.1 power and cell area             open (pending)                       open (pending)
-own checks   four-state, clock tree, hold share, grid    pass                                 pass, and the ECO's frozen check
-             current, outline, scan flush
-views        the checks of the views above               pass, on r21's layout                pass, on e9's layout
+own checks   four-state, clock tree, clock-path          pass (clock-path transition          pass, and the ECO's frozen check
+             transition, hold share, grid current,       0.135 ns, limit 0.5 ns)
+             outline, scan flush
+views        the checks of the views above               pass, on r22's layout                pass, on e10's layout
 ===========  ==========================================  ===================================  ===================================
 
 Both power figures are of the testbench's workload of short frames back to

@@ -60,5 +60,7 @@ r20  RTL c932512, flow e2dadbd   GDS        +0.090  0       +0.097   0         0
 e8   r20, ECO e2dadbd            ECO GDS    +0.090  0       +0.077   n/a       0        1,483,544  r18_r20_frozen_die_and_held_wire_mend.rst
 r21  RTL 616cb67, flow 0228d2a   GDS        +0.023  0       +0.088   0         0        1,479,663  r21_e9_crossing_mend.rst
 e9   r21, ECO 55c1e47            ECO GDS    +0.026  0       +0.068   n/a       0        1,481,632  r21_e9_crossing_mend.rst
+r22  RTL 616cb67, flow 5a8e41c   GDS        +0.023  0       +0.088   0         0        1,479,799  r22_e10_clock_port_feed.rst
+e10  r22, ECO 5a8e41c            ECO GDS    +0.027  0       +0.068   n/a       0        1,481,786  r22_e10_clock_port_feed.rst
 ===  ==========================  =========  ======  ======  =======  ========  =======  =========  ==============================
 
